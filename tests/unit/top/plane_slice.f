@@ -1,0 +1,8 @@
+rtl/top/cell_assembly.sv
+rtl/top/cell_scheduler.sv
+rtl/top/skid_buffer.sv
+rtl/top/cell_steering.sv
+rtl/top/config_decoder.sv
+rtl/top/cell_queue.sv
+rtl/top/plane_slice.sv
+tests/unit/top/plane_slice_tb.sv
