@@ -279,8 +279,9 @@ Partition ports
 Bus pairs (``egf_*``) hold bank 0 in the low half. The staging memory of a
 port is one 256-bit word of 128 rows made of four macros side by side. The
 egress memory is two banks of 128 bits and 128 rows, each two macros side by
-side. The macros read synchronously: data for an address presented with
-``ren`` at one edge appears after the next edge. A read and a write of one
+side. The macros read synchronously: the data of an address taken with ``ren`` at
+one rising edge changes after that edge and is sampled by the partition at
+the next one. A read and a write of one
 row in the same cycle return the old data; the partition never does this
 (see Conflicts). Every partition port except clocks, resets and test is
 driven by a flip-flop or drives only flip-flops.
@@ -347,7 +348,8 @@ equal to the rate in use has no effect.
      - 0
 
 Counters are 16 bits, wrap, and clear on core reset. ``stat_data`` shows
-the counter that ``stat_addr`` selected two core cycles earlier.
+the counter that ``stat_addr`` selected two core cycles earlier, as it stood
+at most three core cycles earlier.
 
 Normal operation
 ----------------
@@ -369,13 +371,15 @@ one data cell. A port has one open cell at a time. A cell for destination d
 opens when at least 64 bytes or at least four runs are staged for d, or when
 chunks for d have been staged for 256 core cycles since d last had nothing
 staged or last opened a cell. Where several destinations are ready, the
-next one after the last served destination, in ascending order, wins.
+next one after the last served destination, in ascending order, wins; after
+a core reset the search starts at destination 0.
 
 While a cell is open, one chunk a cycle is read from staging. The next chunk
-comes from the tributary mapped to d that follows the last one read, in
-ascending order (round robin over the tributaries of d); within a tributary,
-chunks leave in arrival order. A chunk is added only if its runs fit, so a
-cell never holds more than four runs. The cell closes when it holds four
+comes from the tributary mapped to d that follows the last tributary read
+for d, in ascending order (round robin over the tributaries of d, with a
+pointer for each destination that starts at tributary 31 after a core
+reset); within a tributary, chunks leave in arrival order. A chunk is added
+only if its runs fit, so a cell never holds more than four runs. The cell closes when it holds four
 runs, when the next chunk's runs would not fit, or when no chunk for d
 remains staged. No chunk is split across cells.
 
@@ -394,7 +398,7 @@ goes to the configuration decoder, which writes the register of port
 three-cell queue of port ``dst``. Cells of a reserved type, and cells whose
 ``dst`` is not 2k or 2k+1, are discarded and counted. The input register
 waits while the queue of the addressed port is full or while the decoder
-holds an earlier write, so ``fab<k>_in_ready`` falls.
+holds an earlier write for that port, so ``fab<k>_in_ready`` falls.
 
 The partition takes the cell on ``cell_in``, cuts out its runs and writes
 each run into a 16-byte slot of its egress tributary. A tributary owns eight
@@ -409,7 +413,8 @@ The chunk joiner sends each tributary's bytes on ``fr_out`` in the order in
 which the runs arrived, packed into chunks of 32 bytes regardless of run
 boundaries. A tributary may send a chunk shorter than 32 bytes only when it
 holds fewer than 32 bytes and either all eight of its slots are in use or
-its oldest byte has waited 64 core cycles. Chunks of different tributaries
+its oldest byte has waited 64 core cycles. Such a chunk carries every byte
+that the tributary holds at that moment. Chunks of different tributaries
 interleave in any order; the joiner serves tributaries that hold 32 bytes
 in round robin, ahead of shorter chunks. The joiner can send one chunk a
 core cycle, the same tributary in consecutive cycles included.
@@ -439,8 +444,10 @@ receivers.
 
 A port is open when its rate has been written since the last core reset,
 the mux has selected that rate's clock and ``rate_ack`` equals
-``rate_sel``. Only an open port asserts ``fr_in_ready`` and
-``fr_out_valid``. A port takes data cells on ``cell_in`` into its egress
+``rate_sel``. Only an open port asserts ``fr_in_ready``. ``fr_out_valid``
+is asserted by an open port, and during a rate change until the egress
+crossing FIFO and the ``fr_out`` register are empty. ``rate_sel`` is 0 from a
+core reset until the first rate write has taken effect. A port takes data cells on ``cell_in`` into its egress
 memory once it has opened after a core reset, through rate changes too, and
 discards them before that and while its line side is in reset.
 
@@ -494,8 +501,10 @@ two edges of its own clock after the reset input rises.
        affected.
 
 While any domain behind a port is in reset, ``fr_in_ready`` and
-``fr_out_valid`` are low, ``cell_out_valid`` is low unless a started cell
-completes, and ``cfg_ready`` is low while the core domain is in reset. After
+``fr_out_valid`` are low. While the core domain is in reset,
+``cell_in_ready``, ``cfg_ready`` and ``cell_out_valid`` are low, and during a
+line reset alone ``cell_out_valid`` is low unless a started cell
+completes. After
 a reset ends, the port takes a transfer offered in its first cycle as in any
 other. The line side of a port is held in reset until its mux has opened and
 two ``line_clk`` edges have passed.
@@ -531,7 +540,9 @@ Conflicts
    * - Rate write during traffic
      - The port drains and changes clock as described under Rate change.
    * - Rate write during a rate change
-     - The latest value wins once the change in progress ends.
+     - The latest value wins once the change in progress ends, which is when
+       ``rate_ack`` equals the new ``rate_sel``. ``rate_sel`` never shows a
+       value that was overwritten before its change began.
    * - Configuration write while the core domain is in reset
      - Not taken: ``cfg_ready`` is low.
    * - Both ports of a plane have a cell for the fabric

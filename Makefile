@@ -1,0 +1,145 @@
+# Asilahi-SCP build
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+BUILD := build
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+all: scp_port-report
+.PHONY: all
+
+# Cells kept out of synthesis and layout
+# The platform bars its densest cells (xp) to ease routing. Scan
+# flip-flops come only by swap, DFFHQx4 and DFFLQx4 have no scan twin,
+# clock gates are the only latches, and flip-flops are never SLVT.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHLx* DLLx* *DFF*_ASAP7_75t_SL
+
+# Libraries of each corner, for reports and views of saved layouts
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+
+# Stage keys
+# A stage reruns when the hash of its inputs' content changes, not their
+# dates. Each key also holds the key of the stage before it.
+# update_key(key file, input files, settings)
+define update_key
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "key: $(notdir $(1)) changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------------
+# scp_port
+
+PORT := $(BUILD)/scp_port
+PORT_RTL ?= $(shell cat rtl/scp_port.f)
+PORT_SDC := constraints/scp_port/scp_port.sdc
+PORT_MODE_SDC := $(wildcard constraints/scp_port/scp_port_*.sdc)
+PORT_CONFIG := flow/scp_port/config.mk
+PORT_ORFS_RESULTS := $(PORT)/orfs/results/asap7/scp_port/base
+PORT_ORFS_REPORTS := $(PORT)/orfs/reports/asap7/scp_port/base
+PORT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(PORT_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(PORT)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(PORT)/synth/scp_port.v $(FLOW_TOOLS)
+
+$(PORT)/keys/synth: FORCE
+	$(call update_key,$@,rtl/scp_port.f $(PORT_RTL) $(PORT_SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE) $(SYNTH_CLOCK_GATE))
+
+$(PORT)/keys/floorplan: $(PORT)/keys/synth FORCE
+	$(call update_key,$@,$< $(PORT_CONFIG) flow/scp_port/floorplan.tcl flow/scp_port/pdn.tcl flow/scripts/scan_swap.tcl,$(DONT_USE))
+
+$(PORT)/keys/place: $(PORT)/keys/floorplan FORCE
+	$(call update_key,$@,$< flow/scp_port/pins.tcl flow/scp_port/pin_density.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl,)
+
+$(PORT)/keys/report: $(PORT)/keys/place FORCE
+	$(call update_key,$@,$< $(PORT_MODE_SDC) flow/scripts/placed_report.tcl,$(SLOW_LIBS))
+
+$(PORT)/keys/views: $(PORT)/keys/place FORCE
+	$(call update_key,$@,$< flow/scripts/views.tcl,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(PORT)/keys/picture: $(PORT)/keys/report FORCE
+	$(call update_key,$@,$< flow/scripts/picture.tcl,)
+
+$(PORT)/rtl.f: $(PORT)/keys/synth
+	@printf '%s\n' $(abspath $(PORT_RTL)) > $@
+
+$(PORT)/synth/scp_port.v: $(PORT)/keys/synth $(PORT)/rtl.f
+	$(call synthesize,scp_port,$(CURDIR)/$(PORT)/rtl.f,$(CURDIR)/$(PORT_SDC),$(CURDIR)/$(PORT)/synth,,)
+	@cat $(PORT)/synth/cells.txt
+
+$(PORT)/stamps/floorplan: $(PORT)/keys/floorplan $(PORT)/synth/scp_port.v
+	@echo "floorplan: scp_port, log in $(PORT)/orfs/logs"
+	@mkdir -p $(PORT_ORFS_RESULTS) $(@D)
+	@cp $(PORT)/synth/scp_port.v $(PORT_ORFS_RESULTS)/1_2_yosys.v
+	@cp $(PORT_SDC) $(PORT_ORFS_RESULTS)/1_2_yosys.sdc
+	@$(PORT_ORFS) do-1_synth do-floorplan > $(PORT)/floorplan.log 2>&1 || { tail -30 $(PORT)/floorplan.log; exit 1; }
+	@grep -h "^floorplan:\|^scan_swap:" $(PORT)/floorplan.log
+	@touch $@
+
+$(PORT)/stamps/place: $(PORT)/keys/place $(PORT)/stamps/floorplan
+	@echo "placement: scp_port"
+	@$(PORT_ORFS) do-place > $(PORT)/place.log 2>&1 || { tail -30 $(PORT)/place.log; exit 1; }
+	@grep -h "^scan_stitch:\|^pins:" $(PORT)/place.log
+	@touch $@
+
+$(PORT)/scp_port_placed.def: $(PORT)/keys/report $(PORT)/stamps/place
+	@echo "report: placed timing of scp_port at SS, in every mode"
+	@mkdir -p $(PORT)/reports
+	@REPORT_DB=$(PORT_ORFS_RESULTS)/3_place.odb REPORT_DEF=$@ REPORT_FILE=$(PORT)/reports/placed.txt \
+	  REPORT_SDC=$(PORT_SDC) REPORT_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT_PINS=$(PORT_ORFS_REPORTS)/pin_density.txt \
+	  $(run_router) flow/scripts/placed_report.tcl > $(PORT)/reports/placed.log 2>&1
+	@for mode in 200g 100g shift; do \
+	  REPORT_DB=$(PORT_ORFS_RESULTS)/3_place.odb REPORT_FILE=$(PORT)/reports/placed_$$mode.txt \
+	    REPORT_SDC=constraints/scp_port/scp_port_$$mode.sdc REPORT_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(run_router) flow/scripts/placed_report.tcl > $(PORT)/reports/placed_$$mode.log 2>&1 || exit 1; \
+	done
+	@cat $(PORT)/reports/placed.txt
+	@for mode in 200g 100g shift; do echo "mode $$mode"; cat $(PORT)/reports/placed_$$mode.txt; done
+
+$(PORT)/scp_port_placed.png: $(PORT)/keys/picture $(PORT)/scp_port_placed.def
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PORT)/scp_port_placed.def PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit flow/scripts/picture.tcl > $(PORT)/picture.log 2>&1
+
+# Write the partition's abstract and timing views for the top
+# Until the partition is routed they come from the placed layout, with
+# ideal clocks, and are estimates.
+$(PORT)/views/scp_port.lef: $(PORT)/keys/views $(PORT)/stamps/place
+	@echo "views: scp_port abstract and timing models in $(@D)"
+	@mkdir -p $(@D)
+	@VIEW_DB=$(PORT_ORFS_RESULTS)/3_place.odb VIEW_SDC=$(PORT_SDC) VIEW_DIR=$(@D) VIEW_CORNER=slow VIEW_LEF=1 \
+	  VIEW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) $(run_router) flow/scripts/views.tcl > $(@D)/views_slow.log 2>&1
+	@VIEW_DB=$(PORT_ORFS_RESULTS)/3_place.odb VIEW_SDC=$(PORT_SDC) VIEW_DIR=$(@D) VIEW_CORNER=fast \
+	  VIEW_LIBS='$(FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) $(run_router) flow/scripts/views.tcl > $(@D)/views_fast.log 2>&1
+	@ls -l $(@D)
+
+scp_port-synth: $(PORT)/synth/scp_port.v
+scp_port-floorplan: $(PORT)/stamps/floorplan
+scp_port-place: $(PORT)/stamps/place
+scp_port-report: $(PORT)/scp_port_placed.def
+scp_port-picture: $(PORT)/scp_port_placed.png
+scp_port-views: $(PORT)/views/scp_port.lef
+
+# Check the placed partition's constraints and taps
+scp_port-early: $(PORT)/scp_port_placed.def
+	signoff run signoff/scp_port.toml --early $(PORT)/scp_port_placed.def --out $(BUILD)/signoff-port-early
+
+scp_port-clean:
+	rm -rf $(PORT)
+
+.PHONY: scp_port-synth scp_port-floorplan scp_port-place scp_port-report scp_port-picture scp_port-views scp_port-early scp_port-clean
+
+# ---------------------------------------------------------------------------
+# scp_top
+
+-include flow/scp_top/rules.mk

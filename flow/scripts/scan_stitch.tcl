@@ -1,0 +1,193 @@
+# Scan chain stitch
+
+# Stitch the scan flip-flops into balanced chains by location, after the
+# first global placement. A flip-flop whose output feeds only the next
+# flip-flop's data pin (a synchronizer's first stage, or a plain shift
+# stage) is kept just ahead of it, so no chain ends on a synchronizer's
+# first stage. SDFH has only QN, so every chain inverts once per flip-flop.
+set block [ord::get_db_block]
+set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]
+set chains $::env(SCAN_CHAINS)
+set band [expr {2.0 / $to_um}]
+
+proc is_scan_flop {inst} {
+    string match SDF* [[$inst getMaster] getName]
+}
+
+# Return the one pin that a net drives, or nothing if it drives a port or more than one pin.
+proc sole_load {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return "" }
+    return [lindex $loads 0]
+}
+
+# Return the scan flip-flop that a flip-flop alone feeds, directly or through one inverter.
+proc sole_flop_load {inst} {
+    set load [sole_load [[$inst findITerm QN] getNet]]
+    if {$load eq ""} { return "" }
+    set next [$load getInst]
+    if {[string match INV* [[$next getMaster] getName]]} {
+        set load [sole_load [[$next findITerm Y] getNet]]
+        if {$load eq ""} { return "" }
+        set next [$load getInst]
+    }
+    if {[[$load getMTerm] getName] ne "D" || ![is_scan_flop $next]} { return "" }
+    return $next
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Link each flip-flop to the one that it alone feeds
+set flops {}
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} { lappend flops $inst }
+}
+set next_of [dict create]
+set previous_of [dict create]
+foreach flop $flops {
+    set next [sole_flop_load $flop]
+    if {$next eq "" || $next eq $flop || [dict exists $previous_of $next]} continue
+    dict set next_of $flop $next
+    dict set previous_of $next $flop
+}
+
+# Cut the links into segments, breaking any ring of linked flip-flops
+set segments {}
+set seen [dict create]
+set heads {}
+foreach flop $flops {
+    if {![dict exists $previous_of $flop]} { lappend heads $flop }
+}
+foreach flop [concat $heads $flops] {
+    if {[dict exists $seen $flop]} continue
+    set segment {}
+    set inst $flop
+    while {$inst ne "" && ![dict exists $seen $inst]} {
+        dict set seen $inst 1
+        lappend segment $inst
+        set inst [expr {[dict exists $next_of $inst] ? [dict get $next_of $inst] : ""}]
+    }
+    lappend segments [concat [centre [lindex $segment 0]] [list $segment]]
+}
+set linked [dict size $next_of]
+
+# Share the segments out into strips of equal flip-flop count, west to east
+set segments [lsort -integer -index 0 $segments]
+set total [llength $flops]
+set strips [lrepeat $chains {}]
+set count 0
+foreach segment $segments {
+    set strip [expr {min($chains - 1, $count * $chains / $total)}]
+    lset strips $strip [concat [lindex $strips $strip] [list $segment]]
+    incr count [llength [lindex $segment 2]]
+}
+
+# Order each strip down its west half and back up its east half, in
+# bands that alternate direction, so that the chain starts and ends near
+# the north edge where the scan pins are.
+proc strip_order {segments band} {
+    set xs [lsort -integer [lmap segment $segments { lindex $segment 0 }]]
+    set middle [lindex $xs [expr {[llength $xs] / 2}]]
+    set ys [lmap segment $segments { lindex $segment 1 }]
+    set top [tcl::mathfunc::max {*}$ys]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set keyed {}
+    foreach segment $segments {
+        lassign $segment x y
+        if {$x < $middle} {
+            set row [expr {int(($top - $y) / $band)}]
+            set half 0
+        } else {
+            set row [expr {int(($y - $bottom) / $band)}]
+            set half 1
+        }
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $half $row $along $segment]
+    }
+    set order {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+        lappend order {*}[lindex $item 3 2]
+    }
+    return $order
+}
+
+proc net_of {block iterm name} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Stitch each chain from scan_in to scan_out
+# A chain whose scan_in already feeds a segment in the RTL (the reset
+# synchronizers, which are scanned through multiplexers) starts at that
+# segment's last output, given as chain, instance and pin.
+set segment_tails [dict create]
+foreach {chain tail} [expr {[info exists ::env(SCAN_SEGMENT_TAILS)] ? $::env(SCAN_SEGMENT_TAILS) : {}}] {
+    dict set segment_tails $chain $tail
+}
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set listing [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+set buffer_master [[ord::get_db] findMaster $::env(SCAN_BUFFER)]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set order [strip_order [lsort -integer -index 1 [lindex $strips $chain]] $band]
+
+    # Start at scan_in, or behind the RTL's own scan segment
+    if {[dict exists $segment_tails $chain]} {
+        lassign [split [dict get $segment_tails $chain] /] name pin
+        set tail [$block findInst $name]
+        if {$tail eq "NULL"} {
+            error "scan_stitch: no instance $name ends the scan segment of chain $chain"
+        }
+        set net [net_of $block [$tail findITerm $pin] "scan_net_$name"]
+    } else {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set net [$port getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+            $port connect $net
+        }
+    }
+    foreach flop $order {
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $net
+        set net [net_of $block [$flop findITerm QN] "scan_net_[$flop getName]"]
+        puts $listing "$chain\t[$flop getName]"
+    }
+
+    # End at scan_out, through a buffer in place of its tie cell
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [$port getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+    }
+    set last [lindex $order end]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    lassign [centre $last] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    if {[sole_flop_load $last] ne ""} {
+        error "scan_stitch: chain $chain ends on [$last getName], which alone feeds another flip-flop"
+    }
+    set line [format "chain %d: %d flip-flops, %s, from %s to %s" $chain [llength $order] \
+        [expr {[llength $order] % 2 ? "inverting" : "not inverting"}] [[lindex $order 0] getName] [$last getName]]
+    puts "scan_stitch: $line"
+    puts $report $line
+}
+close $listing
+puts $report "$total scan flip-flops, $linked kept next to the flip-flop that they alone feed"
+close $report
+puts "scan_stitch: $total scan flip-flops, $linked kept next to the flip-flop that they alone feed"
