@@ -69,7 +69,9 @@ module framer_interface (
   );
 
   // Register the framer input
-  always_ff @(posedge line_clk) begin
+  // Clear the valid with the FIFO pointers, because the write side enters reset
+  // at once and a chunk kept until the next edge would find no room.
+  always_ff @(posedge line_clk or negedge ingress_line_rst_n) begin
     if (!ingress_line_rst_n) begin
       chunk_valid <= 1'b0;
     end else begin

@@ -242,6 +242,7 @@ module scp_port #(
   ) u_egress_core (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .release_n     (core_release_n),
     .flush         (flush),
     .discard       (egress_discard),
     .stop          (egress_stop),

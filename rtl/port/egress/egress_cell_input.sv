@@ -3,6 +3,7 @@
 module egress_cell_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         release_n,
   input  logic         flush,
   input  logic         discard,
   input  logic         cell_in_valid,
@@ -30,6 +31,7 @@ module egress_cell_input (
   logic         fill_index;
   logic         split_index;
   logic         assembling;
+  logic         spoiled;
   logic         ready_q;
 
   logic         take;
@@ -41,6 +43,7 @@ module egress_cell_input (
   logic [1:0]   full_next;
   logic         fill_index_next;
   logic         assembling_next;
+  logic         spoiled_next;
 
   logic [1:0]   header_last;
   logic [19:0]  header_trib;
@@ -54,9 +57,11 @@ module egress_cell_input (
 
   // Sample discard with the header. A reserved type is dropped at the second
   // beat, and the second beat of a cell dropped earlier finds no header.
+  // A kept header that meets a flush before its second beat is spoiled, so
+  // that the cell is dropped and counted when that beat comes.
   assign keep_first = take_first & ~discard & ~flush;
   assign header_bad = first_half[fill_index][3:0] != 4'd0;
-  assign complete = take_second & assembling & ~header_bad & ~flush;
+  assign complete = take_second & assembling & ~header_bad & ~flush & ~spoiled;
 
   egress_header_parser u_header_parser (
     .header     (first_half[fill_index][63:0]),
@@ -86,8 +91,8 @@ module egress_cell_input (
     end
     if (flush) begin
       full_next = 2'b00;
-      assembling_next = 1'b0;
     end
+    spoiled_next = assembling_next & ~keep_first & (spoiled | flush);
   end
 
   always_ff @(posedge clk) begin
@@ -96,11 +101,12 @@ module egress_cell_input (
       fill_index <= 1'b0;
       split_index <= 1'b0;
       assembling <= 1'b0;
-      ready_q <= 1'b1;
+      spoiled <= 1'b0;
       cell_drop <= 1'b0;
     end else begin
       full <= full_next;
       assembling <= assembling_next;
+      spoiled <= spoiled_next;
       if (flush) begin
         fill_index <= 1'b0;
         split_index <= 1'b0;
@@ -110,8 +116,16 @@ module egress_cell_input (
           split_index <= ~split_index;
         end
       end
+      cell_drop <= (take_first & (discard | flush)) | (take_second & assembling & (header_bad | flush | spoiled));
+    end
+  end
+
+  // Ready clears with the reset and rises in the cycle where the domain leaves it
+  always_ff @(posedge clk or negedge release_n) begin
+    if (!release_n) begin
+      ready_q <= 1'b0;
+    end else begin
       ready_q <= assembling_next | ~full_next[flush ? 1'b0 : fill_index_next];
-      cell_drop <= (take_first & (discard | flush)) | (take_second & assembling & header_bad & ~flush);
     end
   end
 

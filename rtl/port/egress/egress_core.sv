@@ -5,6 +5,7 @@ module egress_core #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         release_n,
   input  logic         flush,
   input  logic         discard,
   input  logic         stop,
@@ -74,6 +75,7 @@ module egress_core #(
   egress_cell_input u_cell_input (
     .clk           (clk),
     .rst_n         (rst_n),
+    .release_n     (release_n),
     .flush         (flush),
     .discard       (discard),
     .cell_in_valid (cell_in_valid),

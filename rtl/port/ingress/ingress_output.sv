@@ -73,8 +73,9 @@ module ingress_output (
     end
   end
 
-  // A flush drops a cell that has not started and lets a started one finish
-  always_ff @(posedge clk) begin
+  // A flush drops a cell that has not started and lets a started one finish.
+  // A core reset drops the valid at once, even a started cell's.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_out_valid <= 1'b0;
       cell_out_last <= 1'b0;
