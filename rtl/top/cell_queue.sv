@@ -27,7 +27,8 @@ module cell_queue (
   logic [575:0] head;
 
   assign full = count == 2'd3;
-  assign head = entry[read_entry];
+  // Select the head entry; read_entry never reaches 3
+  assign head = (read_entry == 2'd2) ? entry[2] : ((read_entry == 2'd1) ? entry[1] : entry[0]);
 
   // The beat register takes the next half when it is empty or its beat
   // leaves. The entry frees as its high half moves out.

@@ -101,13 +101,14 @@ module egress_slot_control #(
     for (int t = 0; t < 32; t++) begin
       logic [1:0] step;
       logic [3:0] used;
-      logic       one_if [5];
-      logic       two_if [5];
+      logic       one_if [8];
+      logic       two_if [8];
       step = {1'b0, take_first & (first_trib == 5'(t))} + {1'b0, take_second & (second_trib == 5'(t))};
       used = alloc_count[t] - read_count[4 * t +: 4];
-      for (int d = 0; d < 5; d++) begin
-        one_if[d] = ({1'b0, used} + 5'(d)) < 5'd10;
-        two_if[d] = ({1'b0, used} + 5'(d)) < 5'd9;
+      // Index by the change in use, two's complement in three bits
+      for (int d = 0; d < 8; d++) begin
+        one_if[d] = (int'(used) + ((d < 5) ? d : d - 8)) < 10;
+        two_if[d] = (int'(used) + ((d < 5) ? d : d - 8)) < 9;
       end
       if (!rst_n) begin
         room_one[t] <= 1'b1;
