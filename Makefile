@@ -22,6 +22,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHLx* DLLx* *DFF*_AS
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 SLOW_LIBS := $(call corner_libs,SS)
+TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
 
 # Stage keys
@@ -63,10 +64,25 @@ $(PORT)/keys/place: $(PORT)/keys/floorplan FORCE
 $(PORT)/keys/report: $(PORT)/keys/place FORCE
 	$(call update_key,$@,$< $(PORT_MODE_SDC) flow/scripts/placed_report.tcl,$(SLOW_LIBS))
 
-$(PORT)/keys/views: $(PORT)/keys/place FORCE
-	$(call update_key,$@,$< flow/scripts/views.tcl,$(SLOW_LIBS) $(FAST_LIBS))
+$(PORT)/keys/cts: $(PORT)/keys/place FORCE
+	$(call update_key,$@,$< flow/scp_port/clock_tree.tcl flow/scripts/post_cts.tcl,)
+
+$(PORT)/keys/route: $(PORT)/keys/cts FORCE
+	$(call update_key,$@,$<,)
+
+$(PORT)/keys/final: $(PORT)/keys/route FORCE
+	$(call update_key,$@,$<,)
+
+$(PORT)/keys/routed_report: $(PORT)/keys/final FORCE
+	$(call update_key,$@,$< $(PORT_MODE_SDC) flow/scripts/placed_report.tcl flow/scripts/clock_report.tcl,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(PORT)/keys/views: $(PORT)/keys/final FORCE
+	$(call update_key,$@,$< flow/scripts/views.tcl,$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS))
 
 $(PORT)/keys/picture: $(PORT)/keys/report FORCE
+	$(call update_key,$@,$< flow/scripts/picture.tcl,)
+
+$(PORT)/keys/routed_picture: $(PORT)/keys/final FORCE
 	$(call update_key,$@,$< flow/scripts/picture.tcl,)
 
 $(PORT)/rtl.f: $(PORT)/keys/synth
@@ -111,16 +127,89 @@ $(PORT)/scp_port_placed.png: $(PORT)/keys/picture $(PORT)/scp_port_placed.def
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PORT)/scp_port_placed.def PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_splash -exit flow/scripts/picture.tcl > $(PORT)/picture.log 2>&1
 
+# Build the clock tree and repair timing behind it
+$(PORT)/stamps/cts: $(PORT)/keys/cts $(PORT)/stamps/place
+	@echo "clock tree: scp_port"
+	@$(PORT_ORFS) do-cts > $(PORT)/cts.log 2>&1 || { tail -30 $(PORT)/cts.log; exit 1; }
+	@grep -h "^clock_tree:\|^post_cts:" $(PORT)/cts.log
+	@touch $@
+
+# Report the tree at SS in each functional mode, on placement estimates
+$(PORT)/reports/cts_clocks.txt: $(PORT)/stamps/cts flow/scripts/clock_report.tcl $(PORT_MODE_SDC)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@for mode in 200g 100g shift; do \
+	  REPORT_DB=$(PORT_ORFS_RESULTS)/4_cts.odb REPORT_FILE=$@ REPORT_SDC_DIR=constraints/scp_port REPORT_MODE=$$mode \
+	    REPORT_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(run_router) flow/scripts/clock_report.tcl > $(PORT)/reports/cts_clocks_$$mode.log 2>&1 || exit 1; \
+	done
+	@cat $@
+
+# Route globally, then in detail, and fill the rows
+$(PORT)/stamps/route: $(PORT)/keys/route $(PORT)/stamps/cts
+	@echo "routing: scp_port"
+	@$(PORT_ORFS) do-route > $(PORT)/route.log 2>&1 || { tail -30 $(PORT)/route.log; exit 1; }
+	@grep -h "overflow\|Total wire length\|Number of violations" $(PORT)/route.log | tail -6
+	@touch $@
+
+# Write the final database, DEF and netlist, and merge the GDS
+$(PORT)/scp_port_final.def: $(PORT)/keys/final $(PORT)/stamps/route
+	@echo "final: scp_port DEF, netlist and GDS"
+	@$(PORT_ORFS) do-finish do-gds > $(PORT)/final.log 2>&1 || { tail -30 $(PORT)/final.log; exit 1; }
+	@cp $(PORT_ORFS_RESULTS)/6_final.gds $(PORT)/scp_port_final.gds
+	@cp $(PORT_ORFS_RESULTS)/6_final.v $(PORT)/scp_port_final.v
+	@cp $(PORT_ORFS_RESULTS)/6_final.def $@
+	@ls -l $(PORT)/scp_port_final.*
+
+# Report routed timing with extracted wires, in detail at SS with the mux
+# live, and by path group in every mode at both corners, with the trees
+$(PORT)/reports/routed.txt: $(PORT)/keys/routed_report $(PORT)/scp_port_final.def
+	@echo "report: routed timing of scp_port at SS, in every mode"
+	@mkdir -p $(@D)
+	@REPORT_DB=$(PORT_ORFS_RESULTS)/6_final.odb REPORT_FILE=$@ REPORT_PARASITICS=extracted REPORT_DETAIL=1 \
+	  REPORT_SDC=$(PORT_SDC) REPORT_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(run_router) flow/scripts/placed_report.tcl > $(PORT)/reports/routed.log 2>&1
+	@for corner in slow fast; do \
+	  for mode in 200g 100g shift; do \
+	    REPORT_DB=$(PORT_ORFS_RESULTS)/6_final.odb REPORT_FILE=$(PORT)/reports/routed_$${corner}_$$mode.txt \
+	      REPORT_PARASITICS=extracted REPORT_SPEF=$(PORT)/reports/routed.spef \
+	      REPORT_SDC=constraints/scp_port/scp_port_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	      REPORT_LIBS="$$( [ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)' )" \
+	      $(run_router) flow/scripts/placed_report.tcl > $(PORT)/reports/routed_$${corner}_$$mode.log 2>&1 || exit 1; \
+	  done; \
+	done
+	@rm -f $(PORT)/reports/routed_clocks.txt
+	@for corner in slow fast; do \
+	  for mode in 200g 100g shift; do \
+	    REPORT_DB=$(PORT_ORFS_RESULTS)/6_final.odb REPORT_FILE=$(PORT)/reports/routed_clocks.txt \
+	      REPORT_SPEF=$(PORT)/reports/routed.spef REPORT_SDC_DIR=constraints/scp_port REPORT_MODE=$$mode \
+	      REPORT_LIBS="$$( [ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)' )" PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(run_router) flow/scripts/clock_report.tcl > $(PORT)/reports/routed_clocks_$${corner}_$$mode.log 2>&1 || exit 1; \
+	  done; \
+	done
+	@cat $@
+	@for corner in slow fast; do for mode in 200g 100g shift; do \
+	  echo "$$corner, mode $$mode"; cat $(PORT)/reports/routed_$${corner}_$$mode.txt; done; done
+	@cat $(PORT)/reports/routed_clocks.txt
+
+$(PORT)/scp_port_routed.png: $(PORT)/keys/routed_picture $(PORT)/scp_port_final.def
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PORT)/scp_port_final.def PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit flow/scripts/picture.tcl > $(PORT)/routed_picture.log 2>&1
+
 # Write the partition's abstract and timing views for the top
-# Until the partition is routed they come from the placed layout, with
-# ideal clocks, and are estimates.
-$(PORT)/views/scp_port.lef: $(PORT)/keys/views $(PORT)/stamps/place
+# Each corner is written from the routed database in a session of its own,
+# with the tree built and extracted wires.
+$(PORT)/views/scp_port.lef: $(PORT)/keys/views $(PORT)/scp_port_final.def
 	@echo "views: scp_port abstract and timing models in $(@D)"
 	@mkdir -p $(@D)
-	@VIEW_DB=$(PORT_ORFS_RESULTS)/3_place.odb VIEW_SDC=$(PORT_SDC) VIEW_DIR=$(@D) VIEW_CORNER=slow VIEW_LEF=1 \
+	@VIEW_DB=$(PORT_ORFS_RESULTS)/6_final.odb VIEW_SDC=$(PORT_SDC) VIEW_DIR=$(@D) VIEW_CORNER=slow VIEW_LEF=1 \
 	  VIEW_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) $(run_router) flow/scripts/views.tcl > $(@D)/views_slow.log 2>&1
-	@VIEW_DB=$(PORT_ORFS_RESULTS)/3_place.odb VIEW_SDC=$(PORT_SDC) VIEW_DIR=$(@D) VIEW_CORNER=fast \
+	@VIEW_DB=$(PORT_ORFS_RESULTS)/6_final.odb VIEW_SDC=$(PORT_SDC) VIEW_DIR=$(@D) VIEW_CORNER=typical \
+	  VIEW_LIBS='$(TYPICAL_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) $(run_router) flow/scripts/views.tcl > $(@D)/views_typical.log 2>&1
+	@VIEW_DB=$(PORT_ORFS_RESULTS)/6_final.odb VIEW_SDC=$(PORT_SDC) VIEW_DIR=$(@D) VIEW_CORNER=fast \
 	  VIEW_LIBS='$(FAST_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) $(run_router) flow/scripts/views.tcl > $(@D)/views_fast.log 2>&1
+	@grep -h "^views:" $(@D)/views_*.log
 	@ls -l $(@D)
 
 scp_port-synth: $(PORT)/synth/scp_port.v
@@ -128,6 +217,11 @@ scp_port-floorplan: $(PORT)/stamps/floorplan
 scp_port-place: $(PORT)/stamps/place
 scp_port-report: $(PORT)/scp_port_placed.def
 scp_port-picture: $(PORT)/scp_port_placed.png
+scp_port-cts: $(PORT)/reports/cts_clocks.txt
+scp_port-route: $(PORT)/stamps/route
+scp_port-final: $(PORT)/scp_port_final.def
+scp_port-routed-report: $(PORT)/reports/routed.txt
+scp_port-routed-picture: $(PORT)/scp_port_routed.png
 scp_port-views: $(PORT)/views/scp_port.lef
 
 # Check the placed partition's constraints and taps
@@ -137,9 +231,11 @@ scp_port-early: $(PORT)/scp_port_placed.def
 scp_port-clean:
 	rm -rf $(PORT)
 
-.PHONY: scp_port-synth scp_port-floorplan scp_port-place scp_port-report scp_port-picture scp_port-views scp_port-early scp_port-clean
+.PHONY: scp_port-synth scp_port-floorplan scp_port-place scp_port-report scp_port-picture scp_port-cts scp_port-route \
+  scp_port-final scp_port-routed-report scp_port-routed-picture scp_port-views scp_port-early scp_port-clean
 
 # ---------------------------------------------------------------------------
 # scp_top
 
 -include flow/scp_top/rules.mk
+-include checks.mk

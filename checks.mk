@@ -1,0 +1,149 @@
+# Project checks
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+SCAN := $(CHECKS)/scp_port/scan
+PORT ?= $(BUILD)/scp_port
+TOP ?= $(BUILD)/scp_top
+TOP_MEMORY_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+PORT_CLOCKS := core_clk line_a_clk line_b_clk
+TOP_CLOCKS := core_clk scan_clk $(foreach p,0 1 2 3 4 5 6 7,line_a_clk_$(p) line_b_clk_$(p))
+
+checks: scp_port-equivalence scp_top-equivalence check-reset check-scan-port
+check-bad-inputs: scp_port-equivalence-bad check-reset-bad check-scan-port-bad
+.PHONY: checks check-bad-inputs
+
+# Copy the RTL and apply a patch that breaks it
+# patched_rtl(patch, scratch folder)
+define patched_rtl
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@cp -r rtl $(2)/
+	@patch -s -p1 -d $(2) < $(1)
+	@for level in scp_port scp_top; do sed 's|^rtl/|$(2)/rtl/|' rtl/$$level.f > $(2)/rtl/$$level.f; done
+	@echo "bad input: $(1) applied in $(2)"
+endef
+
+# ---------------------------------------------------------------------------
+# Equivalence of each level's synthesized netlist to its RTL
+# The top is compared with the partitions as black boxes and the memories
+# at their pins.
+
+scp_port-equivalence: $(PORT)/synth/scp_port.v
+	@$(call equivalence,$(CHECKS)/scp_port/equivalence,scp_port,rtl/scp_port.f,$(PORT)/synth/scp_port.v,$(PORT)/synth/stages,$(SLOW_LIBS),,$(PORT_CLOCKS))
+
+scp_top-equivalence: $(TOP)/synth/scp_top.v
+	@$(call equivalence,$(CHECKS)/scp_top/equivalence,scp_top,rtl/scp_top.f,$(TOP)/synth/scp_top.v,$(TOP)/synth/stages,$(SLOW_LIBS) $(TOP_MEMORY_LIB),scp_port,$(TOP_CLOCKS))
+
+# Compare the placed netlist too, with its chains stitched and scan held off
+scp_port-equivalence-placed: $(SCAN)/scp_port_placed.v $(PORT)/synth/scp_port.v
+	@$(call equivalence,$(CHECKS)/scp_port/equivalence_placed,scp_port,rtl/scp_port.f,$<,$(PORT)/synth/stages,$(SLOW_LIBS),,$(PORT_CLOCKS))
+
+# Compare the netlist with RTL whose discard counter steps by two
+# Only exit 1, a difference, counts here, because no answer (exit 2) proves nothing.
+scp_port-equivalence-bad: $(PORT)/synth/scp_port.v
+	$(call patched_rtl,tests/cases/faults/logic_changed.patch,$(CHECKS)/bad/equivalence)
+	@status=0; $(call equivalence,$(CHECKS)/bad/equivalence/work,scp_port,$(CHECKS)/bad/equivalence/rtl/scp_port.f,$(PORT)/synth/scp_port.v,$(PORT)/synth/stages,$(SLOW_LIBS),,$(PORT_CLOCKS)) || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "bad input: scp_port-equivalence failed as it should"; \
+	  else echo "bad input: scp_port-equivalence gave exit $$status on changed RTL, not 1"; exit 1; fi
+
+.PHONY: scp_port-equivalence scp_top-equivalence scp_port-equivalence-placed scp_port-equivalence-bad
+
+# ---------------------------------------------------------------------------
+# Four-state reset simulation of the RTL
+# Every register starts unknown. The bench asserts the resets before the
+# first clock edge, holds them with the clocks running, releases them, opens
+# the ports and fails on any control output that is unknown.
+
+# reset_run(level, RTL file list, output folder)
+define reset_run
+	@mkdir -p $(3)
+	@{ cat $(2); echo tests/models/asap7_cells.sv; echo tests/reset/$(1)_reset_tb.sv; } > $(3)/$(1).f
+	@echo "reset: $(1), log in $(3)/$(1).log"
+	@start=$$(date +%s); status=0; $(call simulate_rtl,$(3)/$(1).f,$(1)_reset_tb,$(3)/$(1).log) || status=$$?; \
+	  grep -q "^reset: $(1) PASS" $(3)/$(1).log || [ $$status -ne 0 ] || status=1; \
+	  echo $$status > $(3)/$(1).status; \
+	  grep -h "^reset:\|ERROR" $(3)/$(1).log | head -24; \
+	  echo "reset: $(1) exit $$status after $$(( $$(date +%s) - start )) s"
+endef
+
+check-reset: check-reset-port check-reset-top
+
+check-reset-port:
+	$(call reset_run,scp_port,rtl/scp_port.f,$(CHECKS)/reset)
+	@exit $$(cat $(CHECKS)/reset/scp_port.status)
+
+check-reset-top:
+	$(call reset_run,scp_top,rtl/scp_top.f,$(CHECKS)/reset)
+	@exit $$(cat $(CHECKS)/reset/scp_top.status)
+
+# Run both benches on RTL that leaves rate_sel out of the core reset
+check-reset-bad:
+	$(call patched_rtl,tests/cases/faults/reset_removed.patch,$(CHECKS)/bad/reset)
+	$(call reset_run,scp_port,$(CHECKS)/bad/reset/rtl/scp_port.f,$(CHECKS)/bad/reset)
+	$(call reset_run,scp_top,$(CHECKS)/bad/reset/rtl/scp_top.f,$(CHECKS)/bad/reset)
+	@for level in scp_port scp_top; do \
+	  if [ $$(cat $(CHECKS)/bad/reset/$$level.status) -ne 0 ] && grep -q "rate_sel.* is x" $(CHECKS)/bad/reset/$$level.log; then \
+	    echo "bad input: check-reset failed on $$level as it should"; \
+	  else echo "bad input: check-reset did not find the unknown rate_sel of $$level"; exit 1; fi; \
+	done
+
+.PHONY: check-reset check-reset-port check-reset-top check-reset-bad
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation of the placed partition
+# The chains are traced in the netlist written from the placed layout,
+# which gives each chain's length and inversion, and the bench then shifts
+# a pattern through all of them with test_mode and scan_en at 1.
+
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+
+$(SCAN)/cells.v: scripts/cell_models.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_models.py $@ $(CELL_MODELS)
+
+$(SCAN)/scp_port_placed.v: $(PORT)/stamps/place
+	@mkdir -p $(@D)
+	@echo "scan: netlist of $(PORT_ORFS_RESULTS)/3_place.odb"
+	@$(call write_layout_netlist,$(PORT_ORFS_RESULTS)/3_place.odb,$@,$(SCAN)/netlist.log) || { tail -20 $(SCAN)/netlist.log; exit 1; }
+	@grep -h "^layout_netlist:" $(SCAN)/netlist.log
+
+# scan_run(netlist, output folder)
+define scan_run
+	@mkdir -p $(2)
+	@start=$$(date +%s); status=0; \
+	  python3 scripts/scan_chains.py $(1) --top scp_port --liberty $(SLOW_LIBS) --hold scan_en=1 test_mode=1 \
+	    --list $(2)/chains.tsv --plusargs $(2)/chains.args > $(2)/chains.log 2>&1 || status=$$?; \
+	  cat $(2)/chains.log; \
+	  if [ $$status -eq 0 ]; then \
+	    printf '%s\n' $(SCAN)/cells.v $(1) tests/scan/scp_port_scan_tb.sv > $(2)/scan.f; \
+	    echo "scan: shift simulation, log in $(2)/scan.log"; \
+	    $(call simulate_gates,$(2)/scan.f,scp_port_scan_tb,$(2)/scan.log,$(2)/chains.args) || status=$$?; \
+	    grep -q "^scan: scp_port PASS" $(2)/scan.log || [ $$status -ne 0 ] || status=1; \
+	    grep -h "^scan:\|ERROR" $(2)/scan.log | grep -v "cycles shifted" | head -24; \
+	  fi; \
+	  echo $$status > $(2)/status; \
+	  echo "scan: scp_port exit $$status after $$(( $$(date +%s) - start )) s"
+endef
+
+check-scan-port: $(SCAN)/scp_port_placed.v $(SCAN)/cells.v
+	$(call scan_run,$(SCAN)/scp_port_placed.v,$(SCAN))
+	@exit $$(cat $(SCAN)/status)
+
+# Cut one chain link, which the trace must find, and stop one register's
+# clock, which only the simulation can find
+check-scan-port-bad: $(SCAN)/scp_port_placed.v $(SCAN)/cells.v
+	@mkdir -p $(CHECKS)/bad/scan
+	@python3 tests/cases/faults/cut_scan_link.py $(SCAN)/scp_port_placed.v $(CHECKS)/bad/scan/cut_link.v --pin SI
+	$(call scan_run,$(CHECKS)/bad/scan/cut_link.v,$(CHECKS)/bad/scan/link)
+	@python3 tests/cases/faults/cut_scan_link.py $(SCAN)/scp_port_placed.v $(CHECKS)/bad/scan/stopped_clock.v --pin CLK
+	$(call scan_run,$(CHECKS)/bad/scan/stopped_clock.v,$(CHECKS)/bad/scan/clock)
+	@if [ $$(cat $(CHECKS)/bad/scan/link/status) -ne 0 ] && grep -q "FAIL" $(CHECKS)/bad/scan/link/chains.log; then \
+	  echo "bad input: check-scan-port failed on the cut link as it should"; \
+	else echo "bad input: check-scan-port did not find the cut link"; exit 1; fi
+	@if [ $$(cat $(CHECKS)/bad/scan/clock/status) -ne 0 ] && grep -q "^ERROR.*scan: chain" $(CHECKS)/bad/scan/clock/scan.log; then \
+	  echo "bad input: check-scan-port failed on the stopped clock as it should"; \
+	else echo "bad input: check-scan-port did not find the stopped clock"; exit 1; fi
+
+.PHONY: check-scan-port check-scan-port-bad
