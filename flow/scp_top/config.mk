@@ -1,0 +1,58 @@
+# scp_top flow settings
+
+SCP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SCP_TOP_FLOW := $(SCP_ROOT)/flow/scp_top
+export SCP_TOP_SDC = $(SCP_ROOT)/constraints/scp_top/scp_top.sdc
+
+export PLATFORM = asap7
+export DESIGN_NAME = scp_top
+export DESIGN_NICKNAME = scp_top
+
+# Design
+export SYNTH_NETLIST_FILES ?= $(SCP_ROOT)/build/scp_top/synth/scp_top.v
+export SDC_FILE = $(SCP_TOP_SDC)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# Partition and memory views
+# The partition's abstract and timing views come from its own flow, from
+# after its clock tree. Views of the placed partition give core_clk the
+# load of its whole unbuffered clock net (7.8 pF), which no top tree drives.
+export SCP_PORT_VIEWS ?= $(SCP_ROOT)/build/scp_port/views
+MEMORY_VIEWS = $(PLATFORM_DIR)
+export ADDITIONAL_LEFS = $(MEMORY_VIEWS)/lef/fakeregfile_128x64.lef $(SCP_PORT_VIEWS)/scp_port.lef
+export ADDITIONAL_LIBS = $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_128x64.lib $(SCP_PORT_VIEWS)/scp_port_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_128x64.lib $(SCP_PORT_VIEWS)/scp_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_128x64.lib $(SCP_PORT_VIEWS)/scp_port_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The die takes eight partitions of 147.2 x 170.1 um with 12 um channels,
+# two rows of macro pairs above them and a band for the plane slices.
+export DIE_AREA = 0 0 1270.08 264.6
+export CORE_AREA = 1.08 1.08 1269.0 263.52
+export FOOTPRINT_TCL = $(SCP_TOP_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(SCP_TOP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# Timing-driven placement strung chains of buffers along the plane slices'
+# widest fan-outs, which no repair closes (120,000 buffers at one trial),
+# so the placer goes by wire length and timing is repaired once, behind
+# the clock tree.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(SCP_TOP_FLOW)/global_place_post.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(SCP_TOP_FLOW)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SCP_TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# Reports
+export SKIP_REPORT_METRICS = 1

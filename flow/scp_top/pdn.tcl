@@ -1,0 +1,31 @@
+# scp_top power grid
+
+# Connect every supply pin
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the cell rails and the mesh up to M7
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Space the M6 to M7 cuts by 78 nm: the default array leaves 34 nm between
+# cuts, which the deck's V6 spacing rule rejects.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Join the memory macros' M4 rails to the M5 straps that cross them
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+# Join the partitions' M6 straps to the M7 straps that cross them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells scp_port \
+    -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

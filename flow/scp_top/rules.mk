@@ -1,0 +1,112 @@
+# scp_top make targets
+
+-include tools/top.mk
+
+TOP := $(BUILD)/scp_top
+TOP_RTL ?= $(shell cat rtl/scp_top.f)
+TOP_SDC := constraints/scp_top/scp_top.sdc
+TOP_MODE_SDC := $(wildcard constraints/scp_top/scp_top_*.sdc)
+TOP_CONFIG := flow/scp_top/config.mk
+TOP_ORFS_RESULTS := $(TOP)/orfs/results/asap7/scp_top/base
+TOP_MEMORY_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# Partition views
+# The partitions are macros at the top, with the abstract and the timing
+# views that the partition's own flow writes.
+TOP_PORT_VIEWS ?= $(BUILD)/scp_port/views
+TOP_PORT_FILES := $(addprefix $(TOP_PORT_VIEWS)/,scp_port.lef scp_port_slow.lib scp_port_fast.lib)
+TOP_SLOW_LIBS = $(SLOW_LIBS) $(TOP_MEMORY_LIB) $(abspath $(TOP_PORT_VIEWS))/scp_port_slow.lib
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(TOP)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth/scp_top.v SCP_PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) $(FLOW_TOOLS)
+
+$(TOP)/keys/synth: FORCE
+	$(call update_key,$@,rtl/scp_top.f $(TOP_RTL) rtl/port/scp_port.sv $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE) $(SYNTH_CLOCK_GATE))
+
+$(TOP)/keys/floorplan: $(TOP)/keys/synth FORCE
+	$(call update_key,$@,$< $(TOP_CONFIG) $(TOP_PORT_FILES) flow/scp_top/floorplan.tcl flow/scp_top/pdn.tcl,$(DONT_USE))
+
+$(TOP)/keys/place: $(TOP)/keys/floorplan FORCE
+	$(call update_key,$@,$< flow/scp_top/global_place_post.tcl,)
+
+$(TOP)/keys/cts: $(TOP)/keys/place FORCE
+	$(call update_key,$@,$< flow/scp_top/clock_tree.tcl flow/scp_top/post_cts.tcl $(wildcard tools/top.mk),)
+
+$(TOP)/keys/report: $(TOP)/keys/place FORCE
+	$(call update_key,$@,$< $(TOP_MODE_SDC) flow/scripts/placed_report.tcl,)
+
+$(TOP)/keys/clock: $(TOP)/keys/cts FORCE
+	$(call update_key,$@,$< flow/scp_top/clock_report.tcl,)
+
+$(TOP)/keys/picture: $(TOP)/keys/report FORCE
+	$(call update_key,$@,$< flow/scripts/picture.tcl,)
+
+# Synthesize the top with the partitions as black boxes
+$(TOP)/rtl.f: $(TOP)/keys/synth
+	@printf '%s\n' $(abspath $(TOP_RTL) rtl/port/scp_port.sv) > $@
+
+$(TOP)/synth/scp_top.v: $(TOP)/keys/synth $(TOP)/rtl.f
+	$(call synthesize,scp_top,$(CURDIR)/$(TOP)/rtl.f,$(CURDIR)/$(TOP_SDC),$(CURDIR)/$(TOP)/synth,$(TOP_MEMORY_LIB) $(wildcard $(abspath $(TOP_PORT_VIEWS))/scp_port_slow.lib),scp_port)
+	@cat $(TOP)/synth/cells.txt
+
+# Floorplan, place and build the clock tree
+$(TOP)/stamps/floorplan: $(TOP)/keys/floorplan $(TOP)/synth/scp_top.v
+	@mkdir -p $(TOP_ORFS_RESULTS) $(@D)
+	cp $(TOP)/synth/scp_top.v $(TOP_ORFS_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_ORFS_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	@touch $@
+
+$(TOP)/stamps/place: $(TOP)/keys/place $(TOP)/stamps/floorplan
+	$(TOP_ORFS) do-place
+	@touch $@
+
+$(TOP)/stamps/cts: $(TOP)/keys/cts $(TOP)/stamps/place
+	$(TOP_ORFS) do-cts
+	@touch $@
+
+# Report placed timing at the slow corner and write the DEF
+$(TOP)/scp_top_placed.def: $(TOP)/keys/report $(TOP)/stamps/place
+	@echo "report: placed timing of scp_top at SS, live and in every mode"
+	@mkdir -p $(TOP)/reports
+	@REPORT_DB=$(TOP_ORFS_RESULTS)/3_place.odb REPORT_DEF=$@ REPORT_FILE=$(TOP)/reports/placed.txt \
+	  REPORT_SDC=$(TOP_SDC) REPORT_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(run_router) flow/scripts/placed_report.tcl > $(TOP)/reports/placed.log 2>&1
+	@for mode in 200g 100g shift; do \
+	  REPORT_DB=$(TOP_ORFS_RESULTS)/3_place.odb REPORT_FILE=$(TOP)/reports/placed_$$mode.txt \
+	    REPORT_SDC=constraints/scp_top/scp_top_$$mode.sdc REPORT_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(run_router) flow/scripts/placed_report.tcl > $(TOP)/reports/placed_$$mode.log 2>&1 || exit 1; \
+	done
+	@cat $(TOP)/reports/placed.txt
+	@for mode in 200g 100g shift; do echo "mode $$mode"; cat $(TOP)/reports/placed_$$mode.txt; done
+
+$(TOP)/scp_top_placed.png: $(TOP)/keys/picture $(TOP)/scp_top_placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/scp_top_placed.def PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PICTURE_LEFS='$(abspath $(TOP_PORT_VIEWS))/scp_port.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef' \
+	  openroad -no_splash -exit flow/scripts/picture.tcl
+
+# Report clock insertion and skew behind the tree
+$(TOP)/reports/clock.txt: $(TOP)/keys/clock $(TOP)/stamps/cts
+	@mkdir -p $(TOP)/reports
+	REPORT_DB=$(TOP_ORFS_RESULTS)/4_cts.odb REPORT_DIR=$(TOP)/reports REPORT_SDC=constraints/scp_top/scp_top_200g.sdc \
+	  REPORT_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(run_router) flow/scp_top/clock_report.tcl > $(TOP)/reports/clock_report.log 2>&1
+	@cat $@
+
+scp_top-synth: $(TOP)/synth/scp_top.v
+scp_top-floorplan: $(TOP)/stamps/floorplan
+scp_top-place: $(TOP)/stamps/place
+scp_top-cts: $(TOP)/stamps/cts
+scp_top-report: $(TOP)/scp_top_placed.def
+scp_top-picture: $(TOP)/scp_top_placed.png
+scp_top-clock: $(TOP)/reports/clock.txt
+
+# Check the top's constraints on the synthesized netlist
+scp_top-early: $(TOP)/synth/scp_top.v
+	signoff run signoff/scp_top.toml --early $(TOP)/synth/scp_top.v --out $(BUILD)/signoff-top-early
+
+scp_top-clean:
+	rm -rf $(addprefix $(TOP)/,keys stamps synth orfs reports rtl.f scp_top_placed.def scp_top_placed.png)
+
+.PHONY: scp_top-synth scp_top-floorplan scp_top-place scp_top-cts scp_top-report scp_top-picture scp_top-clock scp_top-early scp_top-clean
