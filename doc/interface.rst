@@ -349,7 +349,8 @@ equal to the rate in use has no effect.
 
 Counters are 16 bits, wrap, and clear on core reset. ``stat_data`` shows
 the counter that ``stat_addr`` selected two core cycles earlier, as it stood
-at most three core cycles earlier.
+at most eight core cycles earlier, because the counters are copied across the
+die through pipeline registers.
 
 Normal operation
 ----------------

@@ -1,0 +1,52 @@
+include = "signoff/scp_top.limits.toml"
+design = "designs/scp_top.json"
+
+[files]
+synth = "build/scp_top/synth/scp_top.v"
+def = "build/scp_top/scp_top_final.def"
+gds = "build/scp_top/scp_top_final.gds"
+
+[[mode]]
+name = "200g"
+sdc = ["constraints/scp_top/scp_top_200g.sdc"]
+
+[[mode]]
+name = "100g"
+sdc = ["constraints/scp_top/scp_top_100g.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scp_top/scp_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "scp_port"
+lef = "build/scp_port/views/scp_port.lef"
+gds = "build/scp_port/scp_port_final.gds"
+lib = { slow = "build/scp_port/views/scp_port_slow.lib", typical = "build/scp_port/views/scp_port_typical.lib", fast = "build/scp_port/views/scp_port_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the top's own flip-flops join the chains after the floorplan"
+
+# Status port budget
+# The status counters are read like the fabric ports, from registers on the
+# west edge.
+[[timing.port]]
+name = ["stat*"]
+modes = ["200g", "100g"]
+input_ns = [0.0, 0.335]
+output_ns = [0.0, 0.335]
+
+# Ports in shift
+# The tester drives every functional port at the scan clock's pace.
+[[timing.port]]
+name = ["fab*", "fr*", "stat*", "scan*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
