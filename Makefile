@@ -239,3 +239,11 @@ scp_port-clean:
 
 -include flow/scp_top/rules.mk
 -include checks.mk
+
+# ---------------------------------------------------------------------------
+# Continuous integration: benches, the flow to placement at both levels,
+# early sign-off and the project's own checks
+
+ci:
+	@scripts/ci.sh
+.PHONY: ci

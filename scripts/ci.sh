@@ -1,0 +1,83 @@
+#!/bin/bash
+# Continuous integration steps
+# Every step runs, even after a failure, so that one run shows every miss.
+# A step whose key stands in signoff/pending is a listed miss, not a failure.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+log=build/ci
+passed=0
+failed=0
+listed=0
+failures=()
+
+pending_has() {
+    [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
+}
+
+# step(key, description, command...)
+step() {
+    local key=$1
+    local text=$2
+    shift 2
+    local start=$SECONDS
+    echo "ci: $text"
+    if "$@" > "$log/$key.log" 2>&1; then
+        echo "ci: PASS $text ($((SECONDS - start)) s)"
+        passed=$((passed + 1))
+    elif pending_has "$key"; then
+        echo "ci: MISS $text, listed in signoff/pending as $key ($((SECONDS - start)) s)"
+        tail -5 "$log/$key.log" | sed 's/^/    /'
+        listed=$((listed + 1))
+    else
+        echo "ci: FAIL $text ($((SECONDS - start)) s); last lines of $log/$key.log:"
+        tail -20 "$log/$key.log" | sed 's/^/    /'
+        failed=$((failed + 1))
+        failures+=("$key")
+    fi
+}
+
+# signoff_step(key, description, signoff arguments...)
+# The verdict must be PASS, PARTIAL or OPEN; OPEN means every miss is listed.
+signoff_step() {
+    local key=$1
+    local text=$2
+    shift 2
+    step "$key" "$text" bash -c 'signoff run "$@"; status=$?; [ $status -eq 0 ]' _ "$@"
+}
+
+# slack_step(key, report, description)
+# Every path group of a placed report has setup slack of zero or more.
+slack_step() {
+    step "$1" "$3" python3 scripts/check_slack.py "$2"
+}
+
+step model "reference model tests" python3 tests/model/test_scp_model.py
+step floorplan_check_test "floorplan check on made-up layouts" python3 tests/floorplan/test_check_floorplan.py
+
+signoff_step port_bench "partition: lock, design and bench" signoff/scp_port.toml --only lock,design,bench --out build/signoff-ci/port
+signoff_step top_bench "top: lock, design and bench" signoff/scp_top.toml --only lock,design,bench --out build/signoff-ci/top
+
+step port_flow "partition: synthesis, floorplan, scan, placement" make scp_port-report
+step port_equivalence "partition: synthesized netlist equal to the RTL" make scp_port-equivalence
+step port_placed_equivalence "partition: placed netlist equal to the RTL" make scp_port-equivalence-placed
+step port_floorplan "partition: floorplan and scan targets" python3 scripts/check_floorplan.py --level port \
+    --def build/scp_port/scp_port_placed.def --config flow/scp_port/config.mk --scan
+slack_step port_placed_slack build/scp_port/reports/placed.txt "partition: placed setup slack at SS"
+signoff_step port_early "partition: early sign-off on the placed layout" signoff/scp_port.toml \
+    --early build/scp_port/scp_port_placed.def --out build/signoff-ci/port-early
+step port_scan "partition: scan shift through every chain" make check-scan-port
+step reset "both levels: four-state reset simulation" make check-reset
+
+step top_flow "top: synthesis, floorplan, placement" make scp_top-report
+step top_equivalence "top: synthesized netlist equal to the RTL" make scp_top-equivalence
+step top_floorplan "top: floorplan targets" python3 scripts/check_floorplan.py --level top \
+    --def build/scp_top/scp_top_placed.def --config flow/scp_top/config.mk --lef build/scp_port/views/scp_port.lef
+slack_step top_placed_slack build/scp_top/reports/placed.txt "top: placed setup slack at SS"
+signoff_step top_early "top: early sign-off on the placed layout" signoff/scp_top.toml \
+    --early build/scp_top/scp_top_placed.def --out build/signoff-ci/top-early
+
+echo "ci: listed misses: $listed"
+[ $failed -gt 0 ] && echo "ci: failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
