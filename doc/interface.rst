@@ -558,6 +558,7 @@ the ``line_a_clk`` and ``line_b_clk`` nets, so every flip-flop shifts on
 one clock. Every clock gate has its test enable tied to ``test_mode``. The
 reset synchronizers hold their outputs inactive. Top chain c runs from
 ``scan_in[c]`` through chains 2j and 2j+1 of partition c/2 (j = c mod 2) and
-then through a share of the top's own flip-flops to ``scan_out[c]``. With
-``test_mode`` at 0 the scan ports have no effect, and ``scan_out`` is 0 in
-the RTL, where the chains are not yet stitched.
+then through a share of the top's own flip-flops to ``scan_out[c]``. In
+functional operation ``test_mode`` and ``scan_en`` must both be 0; the scan
+ports then have no effect. ``scan_out`` is 0 in the RTL, where the chains
+are not yet stitched.

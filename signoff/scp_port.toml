@@ -49,3 +49,13 @@ name = ["fr_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["first_d = scan_en ? scan_in"]
+reason = "the scan path of a reset synchronizer is used only in scan shift, which the functional bench never drives; the scan shift check and the control unit bench shift through it"
+
+[[coverage.exclude]]
+module = "port_control"
+text = ["default:"]
+reason = "no input reaches the two unused codes of the three-bit rate change state"

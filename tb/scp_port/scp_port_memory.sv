@@ -6,6 +6,7 @@ module scp_port_memory #(
   parameter int WIDTH = 256
 ) (
   input  logic             clk,
+  input  logic             check,
   input  logic             wen,
   input  logic [6:0]       waddr,
   input  logic [WIDTH-1:0] wdata,
@@ -34,7 +35,8 @@ module scp_port_memory #(
       rdata <= #0.05 word;
       reads++;
     end
-    if (ren === 1'b1 && wen === 1'b1 && raddr == waddr) begin
+    // Count conflicts only once reset has acted
+    if (check && ren === 1'b1 && wen === 1'b1 && raddr == waddr) begin
       conflicts++;
       if (conflicts <= 3) begin
         $display("%0.3f ns: %m reads and writes row %0d at one edge", $realtime, raddr);

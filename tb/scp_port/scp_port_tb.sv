@@ -13,8 +13,16 @@ module scp_port_tb;
   localparam int OPEN_TIMEOUT = 256;
   localparam int SHORT_TIMEOUT = 64;
   localparam int LINE_RESET_GRACE = 8;
+  // A few cells at two cycles each and the pipeline, far short of the timeout
+  localparam int STAGED_RUNS_LIMIT = 64;
+  // A cell whose header comes this many core cycles after line_rst_n rises
+  // must be kept: two synchronizer edges and the cell's own two beats
+  localparam int LINE_RELEASE_WINDOW = 4;
   localparam int KEEP = 0;
   localparam int DISCARD = -1;
+  localparam int EITHER = -2;
+  localparam int KEPT = 1;
+  localparam int DROPPED = 2;
   localparam int FULL = 0;
   localparam int SLOTS = 1;
   localparam int TIMEOUT = 2;
@@ -163,6 +171,7 @@ module scp_port_tb;
   );
 
   // Staging and egress memories
+  bit judge = 0;
   int staging_conflicts;
   int staging_reads;
   int staging_writes;
@@ -172,6 +181,7 @@ module scp_port_tb;
 
   scp_port_memory #(.WIDTH(256)) staging (
     .clk       (core_clk),
+    .check     (judge),
     .wen       (stg_wen),
     .waddr     (stg_waddr),
     .wdata     (stg_wdata),
@@ -186,6 +196,7 @@ module scp_port_tb;
   for (genvar bank = 0; bank < 2; bank++) begin : egress_bank
     scp_port_memory #(.WIDTH(128)) memory (
       .clk       (core_clk),
+      .check     (judge),
       .wen       (egf_wen[bank]),
       .waddr     (egf_waddr[7*bank +: 7]),
       .wdata     (egf_wdata[128*bank +: 128]),
@@ -312,7 +323,6 @@ module scp_port_tb;
   end
 
   // Shared state
-  bit judge = 0;
   bit directed_cells = 0;
   bit directed_chunks = 0;
   bit rate_written = 0;
@@ -322,6 +332,8 @@ module scp_port_tb;
   int inverse_map [int];
   int egress_mode = DISCARD;
   realtime line_reset_time = 0;
+  realtime line_release_time = 0;
+  int line_reset_block = 0;
   realtime core_reset_time = 0;
   bit reset_pulsed = 0;
 
@@ -342,6 +354,11 @@ module scp_port_tb;
   realtime block_time [int];
   realtime block_grace [int];
   bit block_stale [int];
+
+  // Cells taken around a line reset, each kept whole or dropped whole
+  int whole_cells [$];
+  int block_fate [int];
+  string block_header_place [int];
 
   int expected_chunk_drops = 0;
   int cell_drops_min = 0;
@@ -391,8 +408,48 @@ module scp_port_tb;
     return block_count;
   endfunction
 
+  // Count the cells taken around a line reset that were dropped, and keep
+  // a kept one from being counted
+  function automatic void settle_whole_cells(bit last);
+    int kept = 0;
+    int dropped = 0;
+    int open = 0;
+    foreach (whole_cells[index]) begin
+      int block;
+      int left;
+      string fate;
+      block = whole_cells[index];
+      left = 0;
+      for (int trib = 0; trib < 32; trib++) begin
+        for (int position = 0; position < egress_expect[trib].size(); position++) begin
+          left += (egress_expect[trib][position] >> 8) == block;
+        end
+      end
+      fate = block_fate[block] == KEPT ? "kept" : (block_fate[block] == DROPPED || last ? "dropped" : "pending");
+      $display("  cell with %s: %s", block_header_place[block], fate);
+      if (block_fate[block] == KEPT && corrupt != 7) begin
+        kept++;
+        cell_drops_max--;
+        if (last && left > 0) begin
+          fail($sformatf("a cell taken around a line reset was partly kept, %0d of its bytes never left", left));
+        end
+      end else if (block_fate[block] == DROPPED || last || corrupt == 7) begin
+        dropped++;
+        cell_drops_min++;
+      end else begin
+        open++;
+      end
+    end
+    if (whole_cells.size() > 0) begin
+      $display("%0.3f ns: %0d cells taken around a line reset, %0d kept whole, %0d dropped whole, %0d pending at a reset",
+               $realtime, whole_cells.size(), kept, dropped, open);
+    end
+    whole_cells.delete();
+  endfunction
+
   function automatic void mark_pending(real grace);
     int block;
+    settle_whole_cells(0);
     block = new_block(grace, 1);
     for (int trib = 0; trib < 32; trib++) begin
       for (int index = 0; index < ingress_expect[trib].size(); index++) begin
@@ -401,8 +458,10 @@ module scp_port_tb;
         end
       end
       for (int index = 0; index < egress_expect[trib].size(); index++) begin
-        if ((egress_expect[trib][index] >> 8) == 0) begin
-          egress_expect[trib][index] = egress_expect[trib][index] | (block << 8);
+        int held;
+        held = egress_expect[trib][index] >> 8;
+        if (held == 0 || !block_stale[held]) begin
+          egress_expect[trib][index] = (egress_expect[trib][index] & 255) | (block << 8);
         end
       end
     end
@@ -602,14 +661,44 @@ module scp_port_tb;
   endfunction
 
   // Egress scoreboard
-  function automatic void egress_cell_taken(logic [575:0] cell_word);
+  // Judge a cell by the edge that took its header beat
+  function automatic int header_mode();
+    if (egress_mode != KEEP) begin
+      return egress_mode;
+    end
+    if (line_rst_n !== 1'b1) begin
+      return $realtime - line_reset_time <= LINE_RESET_GRACE * core_period ? EITHER : DISCARD;
+    end
+    if (line_release_time > line_reset_time && $realtime - line_release_time <= LINE_RELEASE_WINDOW * core_period
+        && corrupt != 6) begin
+      return EITHER;
+    end
+    return KEEP;
+  endfunction
+
+  function automatic void egress_cell_taken(logic [575:0] cell_word, int mode, realtime header_time);
     int runs;
     int offset;
     int etrib;
     int fill;
     cells_taken++;
     cell_in_times.push_back($realtime);
-    if (egress_mode == DISCARD) begin
+
+    // A started cell that meets a line reset is pending in the port, so it may be lost and counted
+    if (mode == KEEP && line_reset_block != 0 && line_reset_time > header_time) begin
+      mode = line_reset_block;
+    end
+    if (mode == EITHER) begin
+      bit released;
+      released = line_release_time > line_reset_time && header_time > line_release_time;
+      mode = new_block(0.0, 0);
+      whole_cells.push_back(mode);
+      block_fate[mode] = 0;
+      block_header_place[mode] = $sformatf("header %0.1f cycles after line_rst_n %s",
+                                           (header_time - (released ? line_release_time : line_reset_time)) / core_period,
+                                           released ? "rose" : "fell");
+    end
+    if (mode == DISCARD) begin
       cell_drops_min++;
       cell_drops_max++;
       runs = cell_word[11:10] + 1;
@@ -624,7 +713,7 @@ module scp_port_tb;
       end
       return;
     end
-    if (egress_mode != KEEP) begin
+    if (mode != KEEP) begin
       cell_drops_max++;
     end
     runs = cell_word[11:10] + 1;
@@ -633,13 +722,22 @@ module scp_port_tb;
       etrib = cell_word[12 + 10*run +: 5];
       fill = cell_word[17 + 10*run +: 5];
       for (int index = 0; index < fill; index++) begin
-        egress_expect[etrib].push_back(cell_word[64 + 8*(offset + index) +: 8] | (egress_mode << 8));
+        egress_expect[etrib].push_back(cell_word[64 + 8*(offset + index) +: 8] | (mode << 8));
+      end
+      if (corrupt == 8 && block_fate.exists(mode) && run == runs - 1) begin
+        egress_expect[etrib][egress_expect[etrib].size() - 1] ^= 1;
       end
       offset += fill;
     end
   endfunction
 
   function automatic void drop_egress_block(int trib, int block);
+    if (block_fate.exists(block)) begin
+      if (block_fate[block] == KEPT) begin
+        fail($sformatf("a cell taken around a line reset was partly kept, tributary %0d lost its bytes", trib));
+      end
+      block_fate[block] = DROPPED;
+    end
     while (egress_expect[trib].size() > 0 && (egress_expect[trib][0] >> 8) == block) begin
       dropped_bytes[trib].push_back(egress_expect[trib].pop_front());
     end
@@ -725,6 +823,12 @@ module scp_port_tb;
           block = egress_expect[trib][0] >> 8;
           if (block != 0 && block_stale[block]) begin
             fail($sformatf("tributary %0d byte from before a reset left after it", trib));
+          end
+          if (block_fate.exists(block)) begin
+            if (block_fate[block] == DROPPED) begin
+              fail($sformatf("a cell taken around a line reset was partly dropped, tributary %0d sent its bytes", trib));
+            end
+            block_fate[block] = KEPT;
           end
           void'(egress_expect[trib].pop_front());
         end
@@ -906,6 +1010,8 @@ module scp_port_tb;
   int cell_out_stall_percent = 0;
   bit cell_out_hold = 0;
   bit cell_in_hold_second = 0;
+  int cell_in_mode = KEEP;
+  realtime cell_in_header_time;
   bit plane_reset = 0;
   bit cell_mid = 0;
   logic [287:0] cell_low;
@@ -965,10 +1071,12 @@ module scp_port_tb;
       cell_in_busy = 0;
       if (cell_in_beat == 0) begin
         cell_in_beat = 1;
+        cell_in_mode = header_mode();
+        cell_in_header_time = $realtime;
         ->cell_in_first_beat;
       end else begin
         cell_in_beat = 0;
-        egress_cell_taken(cells_in.pop_front());
+        egress_cell_taken(cells_in.pop_front(), cell_in_mode, cell_in_header_time);
       end
     end
 
@@ -1184,6 +1292,7 @@ module scp_port_tb;
     if (cell_mid) begin
       fail("a cell stopped after its first beat");
     end
+    settle_whole_cells(1);
     if (chunk_drops_exact && stat_chunk_drops !== 16'(expected_chunk_drops)) begin
       fail($sformatf("stat_chunk_drops is %0d, expected %0d", stat_chunk_drops, expected_chunk_drops));
     end
@@ -1193,8 +1302,9 @@ module scp_port_tb;
     if (staging_conflicts + egress_conflicts[0] + egress_conflicts[1] > 0) begin
       fail("a memory row was read and written at the same edge");
     end
-    $display("chunks in %0d, cells out %0d, cells in %0d, chunks out %0d, drops %0d chunks %0d cells",
-             chunks_accepted, cells_out, cells_taken, chunks_sent, stat_chunk_drops, stat_cell_drops);
+    $display("chunks in %0d, cells out %0d, cells in %0d, chunks out %0d, drops %0d chunks %0d cells (%0d to %0d expected)",
+             chunks_accepted, cells_out, cells_taken, chunks_sent, stat_chunk_drops, stat_cell_drops, cell_drops_min,
+             cell_drops_max);
   endtask
 
   function automatic void print_fill();
@@ -1465,16 +1575,13 @@ module scp_port_tb;
     line_reset_time = $realtime;
     $display("%0.3f ns: line reset asserted", $realtime);
     mark_pending(LINE_RESET_GRACE * core_period);
-    egress_mode = new_block(0.0, 0);
-    wait_core(LINE_RESET_GRACE);
-    egress_mode = DISCARD;
-    wait_core(cycles - LINE_RESET_GRACE);
+    line_reset_block = block_count;
+    wait_core(cycles);
     #(core_period * (random_below(1000) / 1000.0));
     line_rst_n = 1'b1;
-    egress_mode = new_block(0.0, 0);
+    line_release_time = $realtime;
     $display("%0.3f ns: line reset released", $realtime);
     wait_core(60);
-    egress_mode = KEEP;
     if (rate_sel !== rate_before) begin
       fail("rate_sel changed across a line reset");
     end
@@ -1718,20 +1825,23 @@ module scp_port_tb;
     cfg_write(10, entry(3, 30));
     open_port(1);
 
-    // Unmapped tributary and bad counts among good chunks
-    $display("%0.3f ns: unmapped tributary and bad counts", $realtime);
+    // Unmapped tributaries and bad counts among good chunks
+    $display("%0.3f ns: unmapped tributaries and bad counts", $realtime);
     for (int index = 0; index < 40; index++) begin
       offers.push_back(make_offer(index % 9, 1 + random_below(32)));
       if (index % 8 == 0) begin
         offers.push_back(make_offer(9, 32));
+      end
+      if (index % 13 == 0) begin
+        offers.push_back(make_offer(18, 1 + random_below(32)));
       end
       if (index % 10 == 0) begin
         offers.push_back(make_offer(3, index % 20 == 0 ? 0 : 33 + index % 31));
       end
     end
     drain(2000);
-    if (stat_chunk_drops !== 16'(expected_chunk_drops) || expected_chunk_drops != 9) begin
-      fail($sformatf("stat_chunk_drops is %0d after 9 bad chunks", stat_chunk_drops));
+    if (stat_chunk_drops !== 16'(expected_chunk_drops) || expected_chunk_drops != 13) begin
+      fail($sformatf("stat_chunk_drops is %0d after 13 bad chunks", stat_chunk_drops));
     end
 
     // Map write while the tributary has chunks staged
@@ -1806,6 +1916,46 @@ module scp_port_tb;
       offers.push_back(make_offer(7, 20));
     end
     drain(2000);
+
+    // Eight runs of each destination in turn wait behind cells that cell_out
+    // holds, and must leave on the run threshold once it is released
+    for (int dst = 0; dst < 8; dst++) begin
+      $display("%0.3f ns: eight staged runs of destination %0d behind a held cell_out", $realtime, dst);
+      cfg_write(16, entry(dst, 16));
+      for (int trib = 24; trib < 28; trib++) begin
+        cfg_write(trib, entry((dst + 4) % 8, trib));
+      end
+      cell_out_hold = 1;
+      for (int index = 0; index < 16; index++) begin
+        offers.push_back(make_offer(24 + index % 4, 32));
+      end
+      wait_offers();
+      writes_before = staging_row_writes[16];
+      reads_before = staging_row_reads[16];
+      for (int index = 0; index < 4; index++) begin
+        offers.push_back(make_offer(16, 24));
+      end
+      write_time = $realtime;
+      while (staging_row_writes[16] < writes_before + 4 && $realtime < write_time + 500.0) begin
+        @(core_edge);
+      end
+      wait_core(8);
+      if (staging_row_writes[16] < writes_before + 4 || staging_row_reads[16] != reads_before) begin
+        fail($sformatf("the chunks of destination %0d were not all staged, or were read, while cell_out was held", dst));
+      end
+      cell_out_hold = 0;
+      write_time = $realtime;
+      while (ingress_expect[16].size() > 0 && $realtime < write_time + 400.0 * core_period) begin
+        @(core_edge);
+      end
+      if ($realtime - write_time > STAGED_RUNS_LIMIT * core_period) begin
+        fail($sformatf("the staged runs of destination %0d left %0.1f cycles after cell_out was released, expected at most %0d",
+                       dst, ($realtime - write_time) / core_period, STAGED_RUNS_LIMIT));
+      end else begin
+        $display("%0.3f ns: they left %0.1f cycles after the release", $realtime, ($realtime - write_time) / core_period);
+      end
+      drain(2000);
+    end
     final_checks();
   endtask
 
@@ -1849,6 +1999,26 @@ module scp_port_tb;
     while (rate_sel !== 1'b1 || rate_ack !== 1'b1) begin
       @(framer_edge);
     end
+    #1000.0;
+
+    // A write that lands after rate_sel has moved waits for the framer to
+    // acknowledge the change in progress
+    $display("%0.3f ns: rate write to 200G while the change to 100G waits for rate_ack", $realtime);
+    cfg_write(32, 0);
+    while (rate_sel !== 1'b0) begin
+      @(core_edge);
+    end
+    cfg_write(32, 1);
+    if (rate_ack !== 1'b1) begin
+      fail("the framer acknowledged 100G before the second write was taken, so the case was not reached");
+    end
+    while (rate_sel !== 1'b1) begin
+      @(core_edge);
+      if (rate_sel === 1'b1 && rate_ack !== (corrupt == 9 ? 1'b1 : 1'b0)) begin
+        fail("rate_sel moved to 200G before the framer acknowledged 100G");
+      end
+    end
+    wait_open();
     #1000.0;
     drain(4000);
     final_checks();
@@ -1989,6 +2159,16 @@ module scp_port_tb;
     cell_in_idle_percent = 20;
     cell_out_stall_percent = 30;
     start_traffic(1, 1);
+
+    // Hold cell_out for long stretches, so that staging and the packer fill up
+    fork
+      repeat (6) begin
+        #(300.0 + random_below(700));
+        cell_out_hold = 1;
+        wait_core(60 + random_below(100));
+        cell_out_hold = 0;
+      end
+    join_none
     #8000.0;
     drain(6000);
     final_checks();

@@ -83,12 +83,19 @@ def pack_case():
 
     lines += ["# map change while the tributary has a chunk staged is held"]
     lines += [chunk(20, 8), "map 20 4 5", chunk(20, 12), "wait"]
+
+    lines += ["# round robin resumes after the last tributary read, with tributaries below it waiting"]
+    lines += [chunk(1, 32), chunk(6, 32), "wait"]
+    lines += [chunk(11, 8), chunk(1, 8), chunk(6, 8), chunk(11, 8), "wait"]
     return lines
 
 
 def pointer_case():
-    lines = ["# tributary round robin starts after the last tributary read by the port"]
-    lines += PACK_MAPS
+    lines = ["# the first cell after reset starts its round robin after tributary 31"]
+    lines += PACK_MAPS + ["map 2 0 5"]
+    lines += [chunk(31, 16), chunk(2, 16), chunk(31, 16), chunk(2, 16), "wait"]
+
+    lines += ["# tributary round robin starts after the last tributary read by the port"]
     lines += [chunk(4, 32), chunk(4, 32), "wait"]
     lines += [chunk(11, 8), chunk(6, 8), chunk(1, 8), chunk(11, 5), "wait"]
     return lines

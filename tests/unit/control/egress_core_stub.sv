@@ -5,6 +5,7 @@ module egress_core #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         release_n,
   input  logic         flush,
   input  logic         discard,
   input  logic         stop,
@@ -33,7 +34,7 @@ module egress_core #(
   logic         give;
 
   // Queue whole cells as chunks
-  assign cell_in_ready = (tail - head) != 3'd4;
+  assign cell_in_ready = release_n & ((tail - head) != 3'd4);
   assign take = cell_in_valid & cell_in_ready & ~discard;
   assign out_valid = (tail != head) & ~stop;
   assign give = out_valid & out_ready;

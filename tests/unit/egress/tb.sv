@@ -19,6 +19,7 @@ module tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         release_n = 1'b0;
   logic         flush = 1'b0;
   logic         discard = 1'b0;
   logic         stop = 1'b0;
@@ -44,6 +45,7 @@ module tb;
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .release_n     (release_n),
     .flush         (flush),
     .discard       (discard),
     .stop          (stop),
@@ -169,6 +171,7 @@ module tb;
   bit           have_cell = 0;
   bit           second_beat = 0;
   bit           took = 0;
+  bit           hold_second = 0;
 
   always @(posedge clk) begin
     took <= cell_in_valid & cell_in_ready;
@@ -197,7 +200,7 @@ module tb;
           have_cell = 1;
           second_beat = 0;
         end
-        if (have_cell && ($urandom_range(99) >= gap_percent)) begin
+        if (have_cell && !(second_beat && hold_second) && ($urandom_range(99) >= gap_percent)) begin
           cell_in_valid <= 1'b1;
           cell_in_last <= second_beat;
           cell_in_data <= second_beat ? current_cell[575:288] : current_cell[287:0];
@@ -214,17 +217,23 @@ module tb;
   end
 
   // Accepted cells feed the model
+  // A cell whose header was kept is counted at its second beat if its type
+  // is reserved or a flush came while it was in progress.
+  bit header_kept = 0;
   bit bad_pending = 0;
+  bit flush_met = 0;
 
   always @(posedge clk) begin
     if (rst_n && cell_in_valid && cell_in_ready && cell_in_last) begin
-      if (bad_pending && !flush) begin
+      if (header_kept && (bad_pending || flush_met || flush)) begin
         drops_expected++;
       end
+      header_kept = 0;
       bad_pending = 0;
+      flush_met = 0;
     end
     if (rst_n && flush) begin
-      bad_pending = 0;
+      flush_met = header_kept;
       for (int t = 0; t < 32; t++) begin
         expect_q[t].delete();
       end
@@ -233,10 +242,13 @@ module tb;
       cells_taken++;
       if (discard || flush) begin
         drops_expected++;
-      end else if (current_type != 0) begin
-        bad_pending = 1;
       end else begin
-        expect_cell(current_cell);
+        header_kept = 1;
+        if (current_type != 0) begin
+          bad_pending = 1;
+        end else begin
+          expect_cell(current_cell);
+        end
       end
     end
     if (rst_n && cell_drop) begin
@@ -334,9 +346,29 @@ module tb;
     repeat (n) @(posedge clk);
   endtask
 
+  // Release the reset as its synchronizer does, release_n one edge ahead of rst_n
+  task automatic release_reset();
+    if (cell_in_ready !== 1'b0) begin
+      fail("cell_in_ready is high in reset");
+    end
+    @(posedge clk);
+    #1;
+    release_n = 1'b1;
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    if (cell_in_ready !== 1'b1) begin
+      fail("cell_in_ready did not rise with release_n");
+    end
+    header_kept = 0;
+    bad_pending = 0;
+    flush_met = 0;
+  endtask
+
   task automatic reset_all();
     @(negedge clk);
     rst_n = 1'b0;
+    release_n = 1'b0;
     flush = 1'b0;
     discard = 1'b0;
     stop = 1'b0;
@@ -349,8 +381,7 @@ module tb;
       last_bank[t] = -1;
     end
     step(4);
-    @(negedge clk);
-    rst_n = 1'b1;
+    release_reset();
     chunks_out = 0;
     short_chunks = 0;
     drops_seen = 0;
@@ -696,6 +727,47 @@ module tb;
     $display("  %0d cells, %0d chunks, %0d dropped", cells_taken, chunks_out, drops_seen);
   endtask
 
+  // A flush between the beats of a kept cell drops it and counts it
+  task automatic test_flush_cell();
+    run_t runs [$];
+    $display("test flush cell: flush before and at the second beat of a cell");
+    reset_all();
+    runs = '{'{5, 16}, '{6, 12}};
+    for (int at_beat = 0; at_beat < 2; at_beat++) begin
+      hold_second = 1;
+      queue_cell(runs);
+      while (!second_beat) begin
+        step();
+      end
+      step(2);
+      @(negedge clk);
+      flush = 1'b1;
+      if (at_beat) begin
+        hold_second = 0;
+        while (second_beat) begin
+          step();
+        end
+      end else begin
+        step(1);
+      end
+      @(negedge clk);
+      flush = 1'b0;
+      hold_second = 0;
+      drain(200);
+      if (drops_seen != at_beat + 1 || chunks_out != 0) begin
+        fail($sformatf("flush %s the second beat: %0d drops and %0d chunks, expected %0d and 0",
+                       at_beat ? "at" : "before", drops_seen, chunks_out, at_beat + 1));
+      end
+    end
+
+    // The next cell is kept
+    queue_cell(runs);
+    drain(200);
+    if (drops_seen != 2 || chunks_out == 0) begin
+      fail($sformatf("cell after the flushes: %0d drops and %0d chunks", drops_seen, chunks_out));
+    end
+  endtask
+
   // Core reset in mid-traffic, with a beat offered in the first cycle after it
   task automatic test_reset();
     bit taken_first;
@@ -707,16 +779,15 @@ module tb;
     @(posedge clk);
     #1;
     rst_n = 1'b0;
+    release_n = 1'b0;
     for (int t = 0; t < 32; t++) begin
       expect_q[t].delete();
       last_bank[t] = -1;
     end
-    step(3);
-    #1;
-    rst_n = 1'b1;
+    step(2);
+    release_reset();
     drops_seen = 0;
     drops_expected = 0;
-    bad_pending = 0;
     @(posedge clk);
     taken_first = cell_in_valid & cell_in_ready;
     if (!taken_first) begin
@@ -750,6 +821,7 @@ module tb;
     if (test_name == "all" || test_name == "small") test_small();
     if (test_name == "all" || test_name == "random") test_random();
     if (test_name == "all" || test_name == "flush") test_flush();
+    if (test_name == "all" || test_name == "flush_cell") test_flush_cell();
     if (test_name == "all" || test_name == "reset") test_reset();
     if (errors == 0) begin
       $display("BENCH PASS");
