@@ -194,13 +194,16 @@
   "data": [],
   "seconds": 30,
   "plusargs": [
-   "+test=workload",
-   "+test=fanin",
-   "+test=resets",
-   "+test=line_resets",
-   "+test=rate",
-   "+test=long_reset",
-   "+test=mux"
+   "+test=workload +seed=1",
+   "+test=fanin +seed=1",
+   "+test=resets +seed=1",
+   "+test=resets +seed=2",
+   "+test=line_resets +seed=1",
+   "+test=line_resets +seed=2",
+   "+test=rate +seed=1",
+   "+test=rate +seed=2",
+   "+test=long_reset +seed=1",
+   "+test=mux +seed=1"
   ],
   "timescale": "1ns/1ps"
  },
