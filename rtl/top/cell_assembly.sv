@@ -29,8 +29,7 @@ module cell_assembly (
   assign transfer = beat_valid & beat_ready;
   assign complete = transfer & write_high;
 
-  // Count complete cells. cell_pop follows fab_out_ready, which arrives
-  // late, so it only picks between two counts prepared from the flip-flops.
+  // Count complete cells
   assign count_if_held = complete ? cells + 2'd1 : cells;
   assign count_if_popped = complete ? cells : cells - 2'd1;
   assign cells_next = cell_pop ? count_if_popped : count_if_held;

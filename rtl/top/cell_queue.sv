@@ -1,83 +1,109 @@
 // Egress cell queue of one port
 
-module cell_queue (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         push,
-  input  logic [575:0] push_data,
-  output logic         full,
-  output logic         cell_in_valid,
-  output logic         cell_in_last,
-  output logic [287:0] cell_in_data,
-  input  logic         cell_in_ready
+module cell_queue #(
+  parameter int COPIES = 8,
+  parameter int BEAT_COPIES = 2
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_mode,
+  input  logic [3*COPIES-1:0] load,
+  input  logic [575:0]        load_data,
+  output logic [1:0]          count,
+  output logic                cell_in_valid,
+  output logic                cell_in_last,
+  output logic [287:0]        cell_in_data,
+  input  logic                cell_in_ready
 );
 
+  localparam int SLICE = 576 / COPIES;
+  localparam int BEAT_SLICE = 288 / BEAT_COPIES;
+
   logic [575:0] entry [3];
-  logic [1:0]   write_entry;
-  logic [1:0]   read_entry;
-  logic [1:0]   count;
+  logic [5:0]   beat [BEAT_COPIES];
+  logic [1:0]   count_q;
   logic [1:0]   count_next;
-  logic         high_next;
+  logic         push;
   logic         pop;
   logic         beat_take;
   logic         beat_load;
+  logic         beat_clock;
+  logic         high_next;
   logic         valid_q;
   logic         last_q;
+  logic [287:0] next_beat;
   logic [287:0] data_q;
-  logic [575:0] head;
 
-  assign full = count == 2'd3;
-  // Select the head entry; read_entry never reaches 3
-  assign head = (read_entry == 2'd2) ? entry[2] : ((read_entry == 2'd1) ? entry[1] : entry[0]);
+  // Write the flagged entry, each flag copy enabling its own slice
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      for (int e = 0; e < 3; e++) begin
+        if (load[3*c + e]) begin
+          entry[e][SLICE*c +: SLICE] <= load_data[SLICE*c +: SLICE];
+        end
+      end
+    end
+  end
 
   // The beat register takes the next half when it is empty or its beat
   // leaves. The entry frees as its high half moves out.
+  assign push = load[2:0] != 3'b000;
   assign beat_take = ~valid_q | cell_in_ready;
-  assign beat_load = beat_take & (count != 2'd0);
+  assign beat_load = beat_take & (count_q != 2'd0);
+  assign high_next = beat[0][1] | beat[0][3] | beat[0][5];
   assign pop = beat_load & high_next;
 
   // Count cells
   always_comb begin
     case ({push, pop})
-      2'b10: count_next = count + 2'd1;
-      2'b01: count_next = count - 2'd1;
-      default: count_next = count;
+      2'b10: count_next = count_q + 2'd1;
+      2'b01: count_next = count_q - 2'd1;
+      default: count_next = count_q;
     endcase
   end
 
-  // Cell storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_entry] <= push_data;
-    end
-  end
-
-  // Pointers and count
+  // Next half to send, one-hot over the six halves (bit 2e+h is half h of
+  // entry e), with a copy for each slice of the beat select
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_entry <= 2'd0;
-      read_entry <= 2'd0;
-      count <= 2'd0;
-      high_next <= 1'b0;
+      count_q <= 2'd0;
+      for (int c = 0; c < BEAT_COPIES; c++) begin
+        beat[c] <= 6'b000001;
+      end
     end else begin
-      if (push) begin
-        write_entry <= (write_entry == 2'd2) ? 2'd0 : write_entry + 2'd1;
-      end
-      if (pop) begin
-        read_entry <= (read_entry == 2'd2) ? 2'd0 : read_entry + 2'd1;
-      end
+      count_q <= count_next;
       if (beat_load) begin
-        high_next <= ~high_next;
+        for (int c = 0; c < BEAT_COPIES; c++) begin
+          beat[c] <= {beat[c][4:0], beat[c][5]};
+        end
       end
-      count <= count_next;
     end
   end
 
-  // Beat register towards the port
-  always_ff @(posedge clk) begin
-    if (beat_take) begin
-      data_q <= high_next ? head[575:288] : head[287:0];
+  // Select the next half
+  always_comb begin
+    next_beat = '0;
+    for (int c = 0; c < BEAT_COPIES; c++) begin
+      for (int e = 0; e < 3; e++) begin
+        for (int h = 0; h < 2; h++) begin
+          next_beat[BEAT_SLICE*c +: BEAT_SLICE] = next_beat[BEAT_SLICE*c +: BEAT_SLICE]
+            | ({BEAT_SLICE{beat[c][2*e+h]}} & entry[e][288*h + BEAT_SLICE*c +: BEAT_SLICE]);
+        end
+      end
     end
+  end
+
+  // Beat register towards the port. It sits behind its own clock gate, so
+  // cell_in_ready reaches only that gate's enable and the flags below.
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_take),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    data_q <= next_beat;
   end
 
   always_ff @(posedge clk) begin
@@ -85,11 +111,12 @@ module cell_queue (
       valid_q <= 1'b0;
       last_q <= 1'b0;
     end else if (beat_take) begin
-      valid_q <= count != 2'd0;
+      valid_q <= count_q != 2'd0;
       last_q <= high_next;
     end
   end
 
+  assign count = count_q;
   assign cell_in_valid = valid_q;
   assign cell_in_last = last_q;
   assign cell_in_data = data_q;
@@ -98,7 +125,13 @@ module cell_queue (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (push) begin
-        assert (!full);
+        assert (count_q != 2'd3);
+      end
+      for (int c = 0; c < COPIES; c++) begin
+        assert (load[3*c +: 3] == load[2:0]);
+      end
+      for (int c = 1; c < BEAT_COPIES; c++) begin
+        assert (beat[c] == beat[0]);
       end
     end
   end

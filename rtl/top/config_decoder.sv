@@ -4,7 +4,7 @@ module config_decoder (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [1:0]   load,
-  input  logic [575:0] head_data,
+  input  logic [575:0] cell_data,
   output logic [1:0]   busy,
   output logic [1:0]   cfg_valid,
   output logic [11:0]  cfg_addr,
@@ -27,8 +27,8 @@ module config_decoder (
       for (int j = 0; j < 2; j++) begin
         if (load[j]) begin
           valid_q[j] <= 1'b1;
-          address_q[6*j +: 6] <= head_data[69:64];
-          value_q[9*j +: 9] <= head_data[88:80];
+          address_q[6*j +: 6] <= cell_data[69:64];
+          value_q[9*j +: 9] <= cell_data[88:80];
         end else if (cfg_ready[j]) begin
           valid_q[j] <= 1'b0;
         end
@@ -40,5 +40,12 @@ module config_decoder (
   assign cfg_addr = address_q;
   assign cfg_data = value_q;
   assign busy = valid_q;
+
+  // Protocol checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((load & valid_q) == 2'b00);
+    end
+  end
 
 endmodule

@@ -4,8 +4,7 @@ module plane_slice #(
   parameter int PLANE = 0
 ) (
   input  logic         clk,
-  input  logic         rst_n,
-  input  logic         release_n,
+  input  logic         core_rst_n,
 
   // Ingress cells of ports 2k and 2k+1, port 2k+j at [288*j +: 288]
   input  logic [1:0]   cell_out_valid,
@@ -33,25 +32,57 @@ module plane_slice #(
   input  logic [575:0] fab_in_data,
   output logic         fab_in_ready,
 
-  output logic [15:0]  drop_count
+  // Status counters, 80 bits a plane: its ports' discard counters in address
+  // order, then its own. Plane k adds its block at [80*k +: 80] and passes
+  // on the blocks of the planes east of it.
+  input  logic [31:0]  port_chunk_drops,
+  input  logic [31:0]  port_cell_drops,
+  input  logic [319:0] status_in,
+  output logic [319:0] status_out,
+
+  // Test
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic         scan_in,
+  output logic         scan_out
 );
 
-  logic         head_valid;
-  logic [575:0] head_data;
-  logic [9:0]   head_header;
-  logic         head_pop;
-  logic [1:0]   queue_full;
-  logic [1:0]   queue_push;
-  logic [1:0]   decoder_busy;
-  logic [1:0]   decoder_load;
+  localparam int COPIES = 8;
+
+  logic                rst_n;
+  logic                release_n;
+  logic                head_valid;
+  logic [575:0]        head_data;
+  logic [9:0]          head_header;
+  logic                head_pop;
+  logic [3:0]          queue_count;
+  logic [6*COPIES-1:0] queue_load;
+  logic [575:0]        move_data;
+  logic [1:0]          decoder_busy;
+  logic [1:0]          decoder_load;
+  logic [15:0]         drop_count;
+
+  // Reset of the slice, on the reset scan segment
+  reset_sync u_reset (
+    .clk        (clk),
+    .reset_in_n (core_rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .rst_n      (rst_n),
+    .release_n  (release_n),
+    .scan_out   (scan_out)
+  );
 
   // Towards the fabric
   cell_scheduler #(
-    .PLANE (PLANE)
+    .PLANE  (PLANE),
+    .COPIES (COPIES)
   ) u_scheduler (
     .clk            (clk),
     .rst_n          (rst_n),
     .release_n      (release_n),
+    .test_mode      (test_mode),
     .cell_out_valid (cell_out_valid),
     .cell_out_last  (cell_out_last),
     .cell_out_data  (cell_out_data),
@@ -64,7 +95,8 @@ module plane_slice #(
   // From the fabric
   skid_buffer #(
     .WIDTH  (576),
-    .HEADER (10)
+    .HEADER (10),
+    .COPIES (COPIES)
   ) u_input (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -79,17 +111,20 @@ module plane_slice #(
   );
 
   cell_steering #(
-    .PLANE (PLANE)
+    .PLANE  (PLANE),
+    .COPIES (COPIES)
   ) u_steering (
     .clk          (clk),
     .rst_n        (rst_n),
     .head_valid   (head_valid),
     .head_header  (head_header),
+    .head_data    (head_data),
     .head_pop     (head_pop),
-    .queue_full   (queue_full),
-    .queue_push   (queue_push),
+    .queue_count  (queue_count),
+    .queue_load   (queue_load),
     .decoder_busy (decoder_busy),
     .decoder_load (decoder_load),
+    .move_data    (move_data),
     .drop_count   (drop_count)
   );
 
@@ -97,7 +132,7 @@ module plane_slice #(
     .clk       (clk),
     .rst_n     (rst_n),
     .load      (decoder_load),
-    .head_data (head_data),
+    .cell_data (move_data),
     .busy      (decoder_busy),
     .cfg_valid (cfg_valid),
     .cfg_addr  (cfg_addr),
@@ -105,28 +140,63 @@ module plane_slice #(
     .cfg_ready (cfg_ready)
   );
 
-  cell_queue u_queue0 (
+  cell_queue #(
+    .COPIES (COPIES)
+  ) u_queue0 (
     .clk           (clk),
     .rst_n         (rst_n),
-    .push          (queue_push[0]),
-    .push_data     (head_data),
-    .full          (queue_full[0]),
+    .test_mode     (test_mode),
+    .load          (queue_load[3*COPIES-1:0]),
+    .load_data     (move_data),
+    .count         (queue_count[1:0]),
     .cell_in_valid (cell_in_valid[0]),
     .cell_in_last  (cell_in_last[0]),
     .cell_in_data  (cell_in_data[287:0]),
     .cell_in_ready (cell_in_ready[0])
   );
 
-  cell_queue u_queue1 (
+  cell_queue #(
+    .COPIES (COPIES)
+  ) u_queue1 (
     .clk           (clk),
     .rst_n         (rst_n),
-    .push          (queue_push[1]),
-    .push_data     (head_data),
-    .full          (queue_full[1]),
+    .test_mode     (test_mode),
+    .load          (queue_load[6*COPIES-1:3*COPIES]),
+    .load_data     (move_data),
+    .count         (queue_count[3:2]),
     .cell_in_valid (cell_in_valid[1]),
     .cell_in_last  (cell_in_last[1]),
     .cell_in_data  (cell_in_data[575:288]),
     .cell_in_ready (cell_in_ready[1])
   );
+
+  // Copy the counters into the status chain. The partitions' counters come
+  // from the south and the chain runs west to the status block, so every
+  // leg starts and ends at a flip-flop. The blocks of the planes to the
+  // west are still empty here.
+  for (genvar slot = 0; slot < 4; slot++) begin : g_status
+    if (slot < PLANE) begin : g_west
+      assign status_out[80*slot +: 80] = 80'd0;
+    end else begin : g_copy
+      logic [79:0] source;
+      logic [79:0] copy_q;
+
+      if (slot == PLANE) begin : g_own
+        assign source = {drop_count, port_cell_drops[31:16], port_chunk_drops[31:16], port_cell_drops[15:0], port_chunk_drops[15:0]};
+      end else begin : g_east
+        assign source = status_in[80*slot +: 80];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          copy_q <= 80'd0;
+        end else begin
+          copy_q <= source;
+        end
+      end
+
+      assign status_out[80*slot +: 80] = copy_q;
+    end
+  end
 
 endmodule

@@ -186,8 +186,7 @@ module scp_top (
 );
 
   logic              clock;
-  logic              rst_n;
-  logic              release_n;
+  logic [3:0]        reset_scan;
   logic              reset_scan_tail;
   logic [7:0]        stg_wen;
   logic [55:0]       stg_waddr;
@@ -215,7 +214,7 @@ module scp_top (
   logic [7:0]        cfg_ready;
   logic [127:0]      chunk_drops;
   logic [127:0]      cell_drops;
-  logic [63:0]       plane_drops;
+  logic [319:0]      status_chain [4];
   logic [31:0]       port_scan_in;
   logic [31:0]       port_scan_out;
 
@@ -225,21 +224,6 @@ module scp_top (
     .test_clk  (scan_clk),
     .test_mode (test_mode),
     .clk_out   (clock)
-  );
-
-  // Reset of the top's own registers, the partitions synchronize theirs.
-  // The synchronizer follows partition 0 on top chain 0, and its tail is
-  // left for the scan stitch, which appends the other top flip-flops and
-  // then drives scan_out[0].
-  reset_sync u_core_reset (
-    .clk        (clock),
-    .reset_in_n (core_rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .scan_in    (port_scan_out[1]),
-    .rst_n      (rst_n),
-    .release_n  (release_n),
-    .scan_out   (reset_scan_tail)
   );
 
   // Partition scan chains 2j and 2j+1 of partition p in series on top chain 2p+j
@@ -823,123 +807,154 @@ module scp_top (
   );
 
   // Plane slices, plane k serving ports 2k and 2k+1
+  // Each slice and the status block synchronize core_rst_n on their own, so
+  // that no reset net leaves its region. The synchronizers form one scan
+  // segment behind partition 0 on top chain 0, planes 0 to 3 and then the
+  // status block. Its tail is left for the scan stitch, which appends the
+  // other top flip-flops and then drives scan_out[0].
   plane_slice #(
     .PLANE (0)
   ) u_plane0 (
-    .clk            (clock),
-    .rst_n          (rst_n),
-    .release_n      (release_n),
-    .cell_out_valid (cell_out_valid[1:0]),
-    .cell_out_last  (cell_out_last[1:0]),
-    .cell_out_data  (cell_out_data[575:0]),
-    .cell_out_ready (cell_out_ready[1:0]),
-    .cell_in_valid  (cell_in_valid[1:0]),
-    .cell_in_last   (cell_in_last[1:0]),
-    .cell_in_data   (cell_in_data[575:0]),
-    .cell_in_ready  (cell_in_ready[1:0]),
-    .cfg_valid      (cfg_valid[1:0]),
-    .cfg_addr       (cfg_addr[11:0]),
-    .cfg_data       (cfg_data[17:0]),
-    .cfg_ready      (cfg_ready[1:0]),
-    .fab_out_valid  (fab0_out_valid),
-    .fab_out_data   (fab0_out_data),
-    .fab_out_ready  (fab0_out_ready),
-    .fab_in_valid   (fab0_in_valid),
-    .fab_in_data    (fab0_in_data),
-    .fab_in_ready   (fab0_in_ready),
-    .drop_count     (plane_drops[15:0])
+    .clk              (clock),
+    .core_rst_n       (core_rst_n),
+    .cell_out_valid   (cell_out_valid[1:0]),
+    .cell_out_last    (cell_out_last[1:0]),
+    .cell_out_data    (cell_out_data[575:0]),
+    .cell_out_ready   (cell_out_ready[1:0]),
+    .cell_in_valid    (cell_in_valid[1:0]),
+    .cell_in_last     (cell_in_last[1:0]),
+    .cell_in_data     (cell_in_data[575:0]),
+    .cell_in_ready    (cell_in_ready[1:0]),
+    .cfg_valid        (cfg_valid[1:0]),
+    .cfg_addr         (cfg_addr[11:0]),
+    .cfg_data         (cfg_data[17:0]),
+    .cfg_ready        (cfg_ready[1:0]),
+    .fab_out_valid    (fab0_out_valid),
+    .fab_out_data     (fab0_out_data),
+    .fab_out_ready    (fab0_out_ready),
+    .fab_in_valid     (fab0_in_valid),
+    .fab_in_data      (fab0_in_data),
+    .fab_in_ready     (fab0_in_ready),
+    .port_chunk_drops (chunk_drops[31:0]),
+    .port_cell_drops  (cell_drops[31:0]),
+    .status_in        (status_chain[1]),
+    .status_out       (status_chain[0]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (port_scan_out[1]),
+    .scan_out         (reset_scan[0])
   );
 
   plane_slice #(
     .PLANE (1)
   ) u_plane1 (
-    .clk            (clock),
-    .rst_n          (rst_n),
-    .release_n      (release_n),
-    .cell_out_valid (cell_out_valid[3:2]),
-    .cell_out_last  (cell_out_last[3:2]),
-    .cell_out_data  (cell_out_data[1151:576]),
-    .cell_out_ready (cell_out_ready[3:2]),
-    .cell_in_valid  (cell_in_valid[3:2]),
-    .cell_in_last   (cell_in_last[3:2]),
-    .cell_in_data   (cell_in_data[1151:576]),
-    .cell_in_ready  (cell_in_ready[3:2]),
-    .cfg_valid      (cfg_valid[3:2]),
-    .cfg_addr       (cfg_addr[23:12]),
-    .cfg_data       (cfg_data[35:18]),
-    .cfg_ready      (cfg_ready[3:2]),
-    .fab_out_valid  (fab1_out_valid),
-    .fab_out_data   (fab1_out_data),
-    .fab_out_ready  (fab1_out_ready),
-    .fab_in_valid   (fab1_in_valid),
-    .fab_in_data    (fab1_in_data),
-    .fab_in_ready   (fab1_in_ready),
-    .drop_count     (plane_drops[31:16])
+    .clk              (clock),
+    .core_rst_n       (core_rst_n),
+    .cell_out_valid   (cell_out_valid[3:2]),
+    .cell_out_last    (cell_out_last[3:2]),
+    .cell_out_data    (cell_out_data[1151:576]),
+    .cell_out_ready   (cell_out_ready[3:2]),
+    .cell_in_valid    (cell_in_valid[3:2]),
+    .cell_in_last     (cell_in_last[3:2]),
+    .cell_in_data     (cell_in_data[1151:576]),
+    .cell_in_ready    (cell_in_ready[3:2]),
+    .cfg_valid        (cfg_valid[3:2]),
+    .cfg_addr         (cfg_addr[23:12]),
+    .cfg_data         (cfg_data[35:18]),
+    .cfg_ready        (cfg_ready[3:2]),
+    .fab_out_valid    (fab1_out_valid),
+    .fab_out_data     (fab1_out_data),
+    .fab_out_ready    (fab1_out_ready),
+    .fab_in_valid     (fab1_in_valid),
+    .fab_in_data      (fab1_in_data),
+    .fab_in_ready     (fab1_in_ready),
+    .port_chunk_drops (chunk_drops[63:32]),
+    .port_cell_drops  (cell_drops[63:32]),
+    .status_in        (status_chain[2]),
+    .status_out       (status_chain[1]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (reset_scan[0]),
+    .scan_out         (reset_scan[1])
   );
 
   plane_slice #(
     .PLANE (2)
   ) u_plane2 (
-    .clk            (clock),
-    .rst_n          (rst_n),
-    .release_n      (release_n),
-    .cell_out_valid (cell_out_valid[5:4]),
-    .cell_out_last  (cell_out_last[5:4]),
-    .cell_out_data  (cell_out_data[1727:1152]),
-    .cell_out_ready (cell_out_ready[5:4]),
-    .cell_in_valid  (cell_in_valid[5:4]),
-    .cell_in_last   (cell_in_last[5:4]),
-    .cell_in_data   (cell_in_data[1727:1152]),
-    .cell_in_ready  (cell_in_ready[5:4]),
-    .cfg_valid      (cfg_valid[5:4]),
-    .cfg_addr       (cfg_addr[35:24]),
-    .cfg_data       (cfg_data[53:36]),
-    .cfg_ready      (cfg_ready[5:4]),
-    .fab_out_valid  (fab2_out_valid),
-    .fab_out_data   (fab2_out_data),
-    .fab_out_ready  (fab2_out_ready),
-    .fab_in_valid   (fab2_in_valid),
-    .fab_in_data    (fab2_in_data),
-    .fab_in_ready   (fab2_in_ready),
-    .drop_count     (plane_drops[47:32])
+    .clk              (clock),
+    .core_rst_n       (core_rst_n),
+    .cell_out_valid   (cell_out_valid[5:4]),
+    .cell_out_last    (cell_out_last[5:4]),
+    .cell_out_data    (cell_out_data[1727:1152]),
+    .cell_out_ready   (cell_out_ready[5:4]),
+    .cell_in_valid    (cell_in_valid[5:4]),
+    .cell_in_last     (cell_in_last[5:4]),
+    .cell_in_data     (cell_in_data[1727:1152]),
+    .cell_in_ready    (cell_in_ready[5:4]),
+    .cfg_valid        (cfg_valid[5:4]),
+    .cfg_addr         (cfg_addr[35:24]),
+    .cfg_data         (cfg_data[53:36]),
+    .cfg_ready        (cfg_ready[5:4]),
+    .fab_out_valid    (fab2_out_valid),
+    .fab_out_data     (fab2_out_data),
+    .fab_out_ready    (fab2_out_ready),
+    .fab_in_valid     (fab2_in_valid),
+    .fab_in_data      (fab2_in_data),
+    .fab_in_ready     (fab2_in_ready),
+    .port_chunk_drops (chunk_drops[95:64]),
+    .port_cell_drops  (cell_drops[95:64]),
+    .status_in        (status_chain[3]),
+    .status_out       (status_chain[2]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (reset_scan[1]),
+    .scan_out         (reset_scan[2])
   );
 
   plane_slice #(
     .PLANE (3)
   ) u_plane3 (
-    .clk            (clock),
-    .rst_n          (rst_n),
-    .release_n      (release_n),
-    .cell_out_valid (cell_out_valid[7:6]),
-    .cell_out_last  (cell_out_last[7:6]),
-    .cell_out_data  (cell_out_data[2303:1728]),
-    .cell_out_ready (cell_out_ready[7:6]),
-    .cell_in_valid  (cell_in_valid[7:6]),
-    .cell_in_last   (cell_in_last[7:6]),
-    .cell_in_data   (cell_in_data[2303:1728]),
-    .cell_in_ready  (cell_in_ready[7:6]),
-    .cfg_valid      (cfg_valid[7:6]),
-    .cfg_addr       (cfg_addr[47:36]),
-    .cfg_data       (cfg_data[71:54]),
-    .cfg_ready      (cfg_ready[7:6]),
-    .fab_out_valid  (fab3_out_valid),
-    .fab_out_data   (fab3_out_data),
-    .fab_out_ready  (fab3_out_ready),
-    .fab_in_valid   (fab3_in_valid),
-    .fab_in_data    (fab3_in_data),
-    .fab_in_ready   (fab3_in_ready),
-    .drop_count     (plane_drops[63:48])
+    .clk              (clock),
+    .core_rst_n       (core_rst_n),
+    .cell_out_valid   (cell_out_valid[7:6]),
+    .cell_out_last    (cell_out_last[7:6]),
+    .cell_out_data    (cell_out_data[2303:1728]),
+    .cell_out_ready   (cell_out_ready[7:6]),
+    .cell_in_valid    (cell_in_valid[7:6]),
+    .cell_in_last     (cell_in_last[7:6]),
+    .cell_in_data     (cell_in_data[2303:1728]),
+    .cell_in_ready    (cell_in_ready[7:6]),
+    .cfg_valid        (cfg_valid[7:6]),
+    .cfg_addr         (cfg_addr[47:36]),
+    .cfg_data         (cfg_data[71:54]),
+    .cfg_ready        (cfg_ready[7:6]),
+    .fab_out_valid    (fab3_out_valid),
+    .fab_out_data     (fab3_out_data),
+    .fab_out_ready    (fab3_out_ready),
+    .fab_in_valid     (fab3_in_valid),
+    .fab_in_data      (fab3_in_data),
+    .fab_in_ready     (fab3_in_ready),
+    .port_chunk_drops (chunk_drops[127:96]),
+    .port_cell_drops  (cell_drops[127:96]),
+    .status_in        (320'd0),
+    .status_out       (status_chain[3]),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (reset_scan[2]),
+    .scan_out         (reset_scan[3])
   );
 
-  // Status counters
+  // Status counters, at the west edge
   status_read u_status (
-    .clk         (clock),
-    .rst_n       (rst_n),
-    .chunk_drops (chunk_drops),
-    .cell_drops  (cell_drops),
-    .plane_drops (plane_drops),
-    .stat_addr   (stat_addr),
-    .stat_data   (stat_data)
+    .clk        (clock),
+    .core_rst_n (core_rst_n),
+    .counters   (status_chain[0]),
+    .stat_addr  (stat_addr),
+    .stat_data  (stat_data),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (reset_scan[3]),
+    .scan_out   (reset_scan_tail)
   );
 
 endmodule

@@ -1,8 +1,9 @@
-// Two-entry input register with registered ready
+// Two-entry cell buffer with registered ready
 
 module skid_buffer #(
   parameter int WIDTH = 576,
-  parameter int HEADER = 10
+  parameter int HEADER = 10,
+  parameter int COPIES = 8
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -16,25 +17,28 @@ module skid_buffer #(
   input  logic              out_pop
 );
 
-  logic [WIDTH-1:0] entry [2];
-  logic             write_entry;
-  logic             read_entry;
-  logic             header_entry;
-  logic [1:0]       count;
-  logic [1:0]       count_next;
-  logic             ready_q;
-  logic             transfer;
+  localparam int SLICE = WIDTH / COPIES;
+
+  logic [WIDTH-1:0]  entry [2];
+  logic              write_entry;
+  logic [COPIES-1:0] read_first;
+  logic [COPIES-1:0] read_second;
+  logic              header_entry;
+  logic [1:0]        count;
+  logic [1:0]        count_if_held;
+  logic [1:0]        count_if_popped;
+  logic [1:0]        count_next;
+  logic              valid_q;
+  logic              ready_q;
+  logic              transfer;
 
   assign transfer = in_valid & in_ready;
 
-  // Count entries
-  always_comb begin
-    case ({transfer, out_pop})
-      2'b10: count_next = count + 2'd1;
-      2'b01: count_next = count - 2'd1;
-      default: count_next = count;
-    endcase
-  end
+  // Count entries. out_pop is the last signal of the cycle to settle, so it
+  // only picks between two counts prepared from the flip-flops.
+  assign count_if_held = transfer ? count + 2'd1 : count;
+  assign count_if_popped = transfer ? count : count - 2'd1;
+  assign count_next = out_pop ? count_if_popped : count_if_held;
 
   // Load the free entry under the write pointer on every ready cycle, so the
   // input pins go straight into flip-flops and in_valid only moves pointers.
@@ -44,23 +48,27 @@ module skid_buffer #(
     end
   end
 
-  // Pointers and count. The read pointer has a copy that selects only the
-  // header, so the decode behind it does not wait for the wide select tree.
+  // Pointers, count and valid. The read pointer is one-hot, in one copy for
+  // each slice of the output select, and one more for the header.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_entry <= 1'b0;
-      read_entry <= 1'b0;
+      read_first <= '1;
+      read_second <= '0;
       header_entry <= 1'b0;
       count <= 2'd0;
+      valid_q <= 1'b0;
     end else begin
       if (transfer) begin
         write_entry <= ~write_entry;
       end
       if (out_pop) begin
-        read_entry <= ~read_entry;
+        read_first <= ~read_first;
+        read_second <= ~read_second;
         header_entry <= ~header_entry;
       end
       count <= count_next;
+      valid_q <= count_next != 2'd0;
     end
   end
 
@@ -76,9 +84,16 @@ module skid_buffer #(
   end
 
   assign in_ready = ready_q;
-  assign out_valid = count != 2'd0;
-  assign out_data = entry[read_entry];
+  assign out_valid = valid_q;
   assign out_header = entry[header_entry][HEADER-1:0];
+
+  // Select the head, one slice for each pointer copy
+  always_comb begin
+    for (int c = 0; c < COPIES; c++) begin
+      out_data[SLICE*c +: SLICE] = ({SLICE{read_first[c]}} & entry[0][SLICE*c +: SLICE])
+        | ({SLICE{read_second[c]}} & entry[1][SLICE*c +: SLICE]);
+    end
+  end
 
   // Protocol checks
   always_ff @(posedge clk) begin
@@ -86,7 +101,9 @@ module skid_buffer #(
       if (out_pop) begin
         assert (count != 2'd0);
       end
-      assert (header_entry == read_entry);
+      assert (read_first == {COPIES{~header_entry}});
+      assert (read_second == {COPIES{header_entry}});
+      assert (valid_q == (count != 2'd0));
     end
   end
 

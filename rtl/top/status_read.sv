@@ -2,34 +2,47 @@
 
 module status_read (
   input  logic         clk,
-  input  logic         rst_n,
-  input  logic [127:0] chunk_drops,
-  input  logic [127:0] cell_drops,
-  input  logic [63:0]  plane_drops,
+  input  logic         core_rst_n,
+  input  logic [319:0] counters,
   input  logic [4:0]   stat_addr,
-  output logic [15:0]  stat_data
+  output logic [15:0]  stat_data,
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic         scan_in,
+  output logic         scan_out
 );
 
+  logic        rst_n;
   logic [15:0] counter_q [20];
   logic [4:0]  address_q;
   logic [15:0] data_q;
   logic [15:0] selected;
 
-  // Copy every counter next to the select. The counters lie along the whole
-  // die, so their wires get a cycle of their own; the copy trails its
-  // counter by one cycle.
+  // Reset of the block, last on the reset scan segment
+  reset_sync u_reset (
+    .clk        (clk),
+    .reset_in_n (core_rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .rst_n      (rst_n),
+    .release_n  (),
+    .scan_out   (scan_out)
+  );
+
+  // Copy the chain next to the select. Plane k's block holds the counters
+  // of addresses 4k to 4k+3 and then its own at 16+k.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int i = 0; i < 20; i++) begin
         counter_q[i] <= 16'd0;
       end
     end else begin
-      for (int p = 0; p < 8; p++) begin
-        counter_q[2*p] <= chunk_drops[16*p +: 16];
-        counter_q[2*p+1] <= cell_drops[16*p +: 16];
-      end
       for (int k = 0; k < 4; k++) begin
-        counter_q[16+k] <= plane_drops[16*k +: 16];
+        for (int i = 0; i < 4; i++) begin
+          counter_q[4*k+i] <= counters[80*k + 16*i +: 16];
+        end
+        counter_q[16+k] <= counters[80*k + 64 +: 16];
       end
     end
   end

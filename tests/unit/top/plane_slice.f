@@ -1,3 +1,6 @@
+tests/models/asap7_cells.sv
+rtl/lib/clock_gate.sv
+rtl/lib/reset_sync.sv
 rtl/top/cell_assembly.sv
 rtl/top/cell_scheduler.sv
 rtl/top/skid_buffer.sv

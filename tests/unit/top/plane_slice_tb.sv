@@ -6,8 +6,8 @@ module tb;
   localparam int EVEN_PORT = 2 * PLANE;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic release_n = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic rst_n;
 
   always #5 clk = ~clk;
 
@@ -30,33 +30,48 @@ module tb;
   logic         fab_in_valid;
   logic [575:0] fab_in_data;
   logic         fab_in_ready;
+  logic [31:0]  port_chunk_drops;
+  logic [31:0]  port_cell_drops;
+  logic [319:0] status_in;
+  logic [319:0] status_out;
+  logic         scan_out;
   logic [15:0]  drop_count;
+
+  // The slice's own reset, as its synchronizer gives it
+  assign rst_n = dut.rst_n;
+  assign drop_count = status_out[80*PLANE + 64 +: 16];
 
   plane_slice #(
     .PLANE (PLANE)
   ) dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .release_n      (release_n),
-    .cell_out_valid (cell_out_valid),
-    .cell_out_last  (cell_out_last),
-    .cell_out_data  (cell_out_data),
-    .cell_out_ready (cell_out_ready),
-    .cell_in_valid  (cell_in_valid),
-    .cell_in_last   (cell_in_last),
-    .cell_in_data   (cell_in_data),
-    .cell_in_ready  (cell_in_ready),
-    .cfg_valid      (cfg_valid),
-    .cfg_addr       (cfg_addr),
-    .cfg_data       (cfg_data),
-    .cfg_ready      (cfg_ready),
-    .fab_out_valid  (fab_out_valid),
-    .fab_out_data   (fab_out_data),
-    .fab_out_ready  (fab_out_ready),
-    .fab_in_valid   (fab_in_valid),
-    .fab_in_data    (fab_in_data),
-    .fab_in_ready   (fab_in_ready),
-    .drop_count     (drop_count)
+    .clk              (clk),
+    .core_rst_n       (core_rst_n),
+    .cell_out_valid   (cell_out_valid),
+    .cell_out_last    (cell_out_last),
+    .cell_out_data    (cell_out_data),
+    .cell_out_ready   (cell_out_ready),
+    .cell_in_valid    (cell_in_valid),
+    .cell_in_last     (cell_in_last),
+    .cell_in_data     (cell_in_data),
+    .cell_in_ready    (cell_in_ready),
+    .cfg_valid        (cfg_valid),
+    .cfg_addr         (cfg_addr),
+    .cfg_data         (cfg_data),
+    .cfg_ready        (cfg_ready),
+    .fab_out_valid    (fab_out_valid),
+    .fab_out_data     (fab_out_data),
+    .fab_out_ready    (fab_out_ready),
+    .fab_in_valid     (fab_in_valid),
+    .fab_in_data      (fab_in_data),
+    .fab_in_ready     (fab_in_ready),
+    .port_chunk_drops (port_chunk_drops),
+    .port_cell_drops  (port_cell_drops),
+    .status_in        (status_in),
+    .status_out       (status_out),
+    .test_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (1'b0),
+    .scan_out         (scan_out)
   );
 
   // Traffic settings, in percent
@@ -284,6 +299,47 @@ module tb;
     end
   end
 
+  // Status chain: random port counters and eastern blocks in, each block
+  // one edge later out, the western blocks empty
+  logic [319:0] sampled_east;
+  logic [63:0]  sampled_ports;
+  logic [15:0]  sampled_drops;
+  bit           sampled_reset;
+  bit           sampled_known = 1'b0;
+  int           status_checks;
+
+  always @(posedge clk) begin
+    sampled_east = status_in;
+    sampled_ports = {port_cell_drops[31:16], port_chunk_drops[31:16], port_cell_drops[15:0], port_chunk_drops[15:0]};
+    sampled_drops = dut.drop_count;
+    sampled_reset = !rst_n;
+    sampled_known = !$isunknown(rst_n);
+    for (int i = 0; i < 10; i++) begin
+      status_in[32*i +: 32] <= $urandom;
+    end
+    port_chunk_drops <= $urandom;
+    port_cell_drops <= $urandom;
+  end
+
+  always @(negedge clk) begin
+    if (sampled_known) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        logic [79:0] wanted;
+        if (sampled_reset || slot < PLANE) begin
+          wanted = 80'd0;
+        end else if (slot == PLANE) begin
+          wanted = {sampled_drops, sampled_ports};
+        end else begin
+          wanted = sampled_east[80*slot +: 80];
+        end
+        if (status_out[80*slot +: 80] !== wanted) begin
+          fail($sformatf("status block %0d is %h, expected %h", slot, status_out[80*slot +: 80], wanted));
+        end
+      end
+      status_checks++;
+    end
+  end
+
   // Helpers
   task automatic settings(int send, int fab_ready, int fab_send, int cell_ready, int config_ready);
     send_percent[0] = send;
@@ -320,12 +376,15 @@ module tb;
     end
   endtask
 
-  // Release as the synchronizer does, release_n one edge ahead of rst_n
+  // Release core_rst_n; the synchronizer releases the slice two edges later
   task automatic release_reset();
     @(negedge clk);
-    release_n = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (2) @(posedge clk);
     @(negedge clk);
-    rst_n = 1'b1;
+    if (rst_n !== 1'b1) begin
+      fail("slice not out of reset two edges after core_rst_n");
+    end
   endtask
 
   task automatic clear_scoreboards();
@@ -496,8 +555,11 @@ module tb;
     settings(60, 70, 60, 70, 70);
     cycles(500);
     @(negedge clk);
-    rst_n = 1'b0;
-    release_n = 1'b0;
+    core_rst_n = 1'b0;
+    #1;
+    if (rst_n !== 1'b0) begin
+      fail("slice reset not asserted at once");
+    end
     cycles(3);
     clear_scoreboards();
     release_reset();
@@ -508,6 +570,7 @@ module tb;
     cycles(1000);
     drain();
 
+    $display("status chain checked in %0d cycles", status_checks);
     if (errors == 0) begin
       $display("PASS plane_slice");
     end else begin

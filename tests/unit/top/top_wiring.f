@@ -1,5 +1,6 @@
 rtl/macros/fakeregfile_128x64.sv
 rtl/lib/sram_128x64.sv
+rtl/lib/clock_gate.sv
 rtl/lib/reset_sync.sv
 rtl/lib/clock_select.sv
 tests/models/asap7_cells.sv

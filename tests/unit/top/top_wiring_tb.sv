@@ -239,6 +239,8 @@ module tb_top;
     logic [575:0] seen;
     logic [15:0] status;
     logic [15:0] chain_in [$];
+    logic        segment_in [$];
+    logic [15:0] written [8];
     int edges;
     for (int k = 0; k < 4; k++) begin
       fab_in_valid[k] = 1'b0;
@@ -278,27 +280,35 @@ module tb_top;
     $display("register writes and status read");
     for (int p = 0; p < 8; p++) begin
       sent = random_cell(1, p);
+      written[p] = {1'b1, sent[69:64], sent[88:80]};
       send(p / 2, sent);
     end
-    repeat (10) @(posedge core_clk);
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < p; i++) begin
+        send(p / 2, random_cell(0, p));
+      end
+    end
+    repeat (20) @(posedge core_clk);
     for (int p = 0; p < 8; p++) begin
       read_status(2 * p, status);
-      if (status[15] !== 1'b1) begin
-        fail($sformatf("port %0d saw no register write", p));
+      if (status !== written[p]) begin
+        fail($sformatf("port %0d register write reads %h, expected %h", p, status, written[p]));
       end
       read_status(2 * p + 1, status);
-      if (status !== 16'd1) begin
-        fail($sformatf("port %0d cell count or memory check %h", p, status));
+      if (status !== 16'(p + 1)) begin
+        fail($sformatf("port %0d cell count or memory check %h, expected %0d", p, status, p + 1));
       end
     end
     for (int k = 0; k < 4; k++) begin
       send(k, random_cell(0, (2 * k + 2) % 8));
-      send(k, random_cell(5, 2 * k));
+      for (int i = 0; i <= k; i++) begin
+        send(k, random_cell(5, 2 * k));
+      end
     end
-    repeat (5) @(posedge core_clk);
+    repeat (20) @(posedge core_clk);
     for (int k = 0; k < 4; k++) begin
       read_status(16 + k, status);
-      if (status !== 16'd2) begin
+      if (status !== 16'(k + 2)) begin
         fail($sformatf("plane %0d drop count %0d", k, status));
       end
     end
@@ -309,21 +319,33 @@ module tb_top;
       end
     end
 
-    // Scan chains on scan_clk
-    $display("scan chains");
+    // Scan chains on scan_clk, with core_rst_n held by test_mode. The reset
+    // synchronizers of the planes and the status block follow the two
+    // loopback flip-flops of chain 0 as a segment of ten.
+    $display("scan chains and the reset segment");
     core_running = 1'b0;
     test_mode = 1'b1;
     scan_en = 1'b1;
     scan_running = 1'b1;
-    for (int i = 0; i < 40; i++) begin
+    core_rst_n = 1'b0;
+    for (int i = 0; i < 80; i++) begin
       @(negedge scan_clk);
       if (chain_in.size() == 2) begin
         if (scan_out !== chain_in.pop_front()) begin
           fail("scan_out is not scan_in two shifts late");
         end
       end
+      if (segment_in.size() == 12) begin
+        if (dut.reset_scan_tail !== segment_in.pop_front()) begin
+          fail("reset segment tail is not scan_in[0] twelve shifts late");
+        end
+      end
+      if ({dut.u_plane0.rst_n, dut.u_plane1.rst_n, dut.u_plane2.rst_n, dut.u_plane3.rst_n, dut.u_status.rst_n} !== 5'b11111) begin
+        fail("a top reset is active in test mode");
+      end
       scan_in = 16'($urandom);
       chain_in.push_back(scan_in);
+      segment_in.push_back(scan_in[0]);
     end
 
     if (errors == 0) begin
