@@ -48,8 +48,9 @@ Data path
 Ingress, per port: framer register, 8-entry crossing FIFO, staging write,
 staging memory (four macros), run selection, two merge lanes, header
 builder, cell output register, plane slice scheduler, fabric output
-register. Egress, per port: fabric input register, plane slice queue of
-three cells, cell input register, header parser, two split lanes, egress
+register (a skid buffer, so that the fabric's ready reaches one clock gate).
+Egress, per port: fabric input register, steering register, plane slice
+queue of three cells, cell input register, header parser, two split lanes, egress
 memory (two banks of two macros), chunk joiner, 8-entry crossing FIFO,
 framer register.
 
@@ -179,6 +180,9 @@ clock and the chains need no lockup element.
 
 Resets
 ~~~~~~
+
+Each partition, each plane slice and the status block synchronize
+``core_rst_n`` themselves, so no synchronous reset net crosses the die.
 
 ``core_rst_n`` and each ``line_rst_n_<p>`` are synchronized by every
 domain that uses them. A reset synchronizer is two ``DFFASRHQNx1`` cells
