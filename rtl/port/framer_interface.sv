@@ -188,7 +188,7 @@ module framer_interface (
 
   // Check that a registered chunk always finds room
   always_ff @(posedge line_clk) begin
-    if (chunk_valid && !test_mode) begin
+    if (ingress_line_rst_n && chunk_valid && !test_mode) begin
       assert (ingress_write_ready);
     end
   end
