@@ -505,9 +505,13 @@ While any domain behind a port is in reset, ``fr_in_ready`` and
 ``fr_out_valid`` are low. While the core domain is in reset,
 ``cell_in_ready``, ``cfg_ready`` and ``cell_out_valid`` are low, and during a
 line reset alone ``cell_out_valid`` is low unless a started cell
-completes. After
-a reset ends, the port takes a transfer offered in its first cycle as in any
-other. The line side of a port is held in reset until its mux has opened and
+completes. A
+domain leaves reset on the second edge of its clock after its reset input
+rises, and its handshake outputs (``fr_in_ready``, ``cell_in_ready``,
+``cfg_ready`` and ``fab<k>_in_ready``) rise on the next edge, so no transfer
+reaches logic that is still in reset. A transfer offered in the first cycle
+after a reset ends is held by its valid/ready handshake and taken on that
+edge, as in any other cycle. The line side of a port is held in reset until its mux has opened and
 two ``line_clk`` edges have passed.
 
 After ``core_rst_n`` rises, every port discards the data cells that reach

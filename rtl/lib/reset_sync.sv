@@ -41,8 +41,11 @@ module reset_sync (
   );
 
   // Outputs are inactive in test mode
+  // Only the last stage leaves the synchronizer, so a metastable first stage
+  // never reaches the domain. Handshake registers cleared by release_n
+  // therefore rise one edge after the rest of the domain leaves reset.
   assign rst_n = second_qn | test_mode;
-  assign release_n = ~first_qn | test_mode;
+  assign release_n = second_qn | test_mode;
   assign scan_out = second_qn;
 
 endmodule

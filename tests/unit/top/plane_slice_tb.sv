@@ -421,8 +421,13 @@ module tb;
     cycles(4);
     release_reset();
     #1;
+    if (fab_in_ready !== 1'b0 || cell_out_ready !== 2'b00) begin
+      fail("ready in the cycle in which the slice leaves reset");
+    end
+    @(posedge clk);
+    #1;
     if (fab_in_ready !== 1'b1 || cell_out_ready !== 2'b11) begin
-      fail("not ready in the first cycle after reset");
+      fail("not ready one edge after the slice leaves reset");
     end
     if (fab_out_valid !== 1'b0 || cell_in_valid !== 2'b00 || cfg_valid !== 2'b00 || drop_count !== 16'd0) begin
       fail("outputs not idle after reset");

@@ -247,7 +247,7 @@ module tb_top;
       fab_out_ready[k] = 1'b1;
     end
 
-    // Reset release after two edges
+    // Reset release after two edges, ready one edge later
     $display("reset");
     repeat (4) @(posedge core_clk);
     @(negedge core_clk);
@@ -259,8 +259,9 @@ module tb_top;
       edges++;
     end
     $display("  fab0_in_ready high %0d edges after core_rst_n", edges);
-    if (edges != 2) begin
-      fail("reset not released two edges after core_rst_n");
+    // The slice leaves reset on the second edge and its ready rises on the next
+    if (edges != 3) begin
+      fail("fab0_in_ready not high three edges after core_rst_n");
     end
     repeat (4) @(posedge core_clk);
 
