@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties; hold
+is at the same corner unless a record says otherwise. Each record gives the
+commit of its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - `First synthesis <synthesis-size.rst>`_
+     - partition
+     - synthesis
+     - -119 (estimate)
+     -
+     -
+     -
+     -
+     - 13,214
+     - 87,554
+   * - `Partition placement <port-place.rst>`_
+     - partition
+     - placement
+     - +10.9
+     - 0
+     - +18.3
+     -
+     -
+     - 15,450
+     - 94,955
+   * - `Partition route <port-route.rst>`_
+     - partition
+     - detailed route
+     - +16.9
+     - 0
+     - +20.6
+     - 0
+     - 0
+     -
+     -
+   * - `Top placement, first <top-place.rst>`_
+     - top
+     - placement
+     - -2,596.9
+     - -13,095,188
+     - +59.4
+     -
+     -
+     - 244,161
+     - 212,883
+   * - `Top placement, regional resets <top-place.rst>`_
+     - top
+     - placement
+     - +2.8
+     - 0
+     - +6.9
+     -
+     -
+     - 238,409
+     - 126,163
