@@ -147,3 +147,18 @@ check-scan-port-bad: $(SCAN)/scp_port_placed.v $(SCAN)/cells.v
 	else echo "bad input: check-scan-port did not find the stopped clock"; exit 1; fi
 
 .PHONY: check-scan-port check-scan-port-bad
+
+# ---------------------------------------------------------------------------
+# Equivalence of the routed partition's netlist to its RTL
+# This is the last netlist of the partition's flow, with scan stitched and
+# the clock tree and repair buffers in it.
+
+$(CHECKS)/scp_port/scp_port_routed.v: $(PORT)/stamps/route
+	@mkdir -p $(@D)
+	@echo "equivalence: netlist of $(PORT_ORFS_RESULTS)/5_route.odb"
+	@$(call write_layout_netlist,$(PORT_ORFS_RESULTS)/5_route.odb,$@,$(CHECKS)/scp_port/routed_netlist.log) || { tail -20 $(CHECKS)/scp_port/routed_netlist.log; exit 1; }
+
+scp_port-equivalence-routed: $(CHECKS)/scp_port/scp_port_routed.v $(PORT)/synth/scp_port.v
+	@$(call equivalence,$(CHECKS)/scp_port/equivalence_routed,scp_port,rtl/scp_port.f,$<,$(PORT)/synth/stages,$(SLOW_LIBS),,$(PORT_CLOCKS))
+
+.PHONY: scp_port-equivalence-routed

@@ -66,6 +66,12 @@ step port_floorplan "partition: floorplan and scan targets" python3 scripts/chec
 slack_step port_placed_slack build/scp_port/reports/placed.txt "partition: placed setup slack at SS"
 signoff_step port_early "partition: early sign-off on the placed layout" signoff/scp_port.toml \
     --early build/scp_port/scp_port_placed.def --out build/signoff-ci/port-early
+step port_route "partition: clock tree, routing and the routed report" make scp_port-routed-report
+step port_router "partition: no overflow and no router DRC violation" python3 scripts/check_route.py \
+    build/scp_port/orfs/logs/asap7/scp_port/base
+slack_step port_routed_slack build/scp_port/reports/routed.txt "partition: routed setup slack at SS"
+step port_routed_equivalence "partition: routed netlist equal to the RTL" make scp_port-equivalence-routed
+step port_views "partition: abstract and timing views for the top" make scp_port-views
 step port_scan "partition: scan shift through every chain" make check-scan-port
 step reset "both levels: four-state reset simulation" make check-reset
 
