@@ -19,7 +19,13 @@ endef
 # The stock flow runs on the router's build of OpenROAD, which also reads
 # the databases that it writes.
 ROUTER := /usr/local/bin/laypnr
-FLOW_TOOLS := OPENROAD_EXE=$(ROUTER)
+
+# Options of the router's own tree builder
+# It keeps the gates of the clock network uncopied, so that the line clock
+# mux stays as the constraints name it, and takes the skew and leaf slew
+# limits of the layout settings, which it would otherwise spend on timing.
+CTS_TOOL_ARGS := -no_gate_clones -max_skew $$(CLOCK_SKEW_LIMIT) -max_slew $$(CLOCK_SINK_SLEW)
+FLOW_TOOLS := OPENROAD_EXE=$(ROUTER) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 run_router = $(ROUTER) -no_splash -threads $(THREADS) -exit
 
 # Versions
