@@ -59,3 +59,39 @@ reason = "the scan path of a reset synchronizer is used only in scan shift, whic
 module = "port_control"
 text = ["default:"]
 reason = "no input reaches the two unused codes of the three-bit rate change state"
+
+# Clock domain crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "line_rst_n"]
+modes = ["200g", "100g"]
+reason = "the raw resets reach only reset synchronizers, which assert at once and release after two edges of their own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_port_reset.u_line_reset_sync.u_second", "u_port_reset.u_core_reset_sync.u_second"]
+modes = ["200g", "100g"]
+reason = "each side's reset reaches the other side of a crossing FIFO only through a reset synchronizer of that side, so a reset of either side resets both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_ack", "u_framer_interface.line_idle", "u_framer_interface.line_open_seen", "u_framer_interface.u_egress_fifo.read_gray", "u_framer_interface.u_egress_fifo.write_gray", "u_framer_interface.u_ingress_fifo.read_gray", "u_framer_interface.u_ingress_fifo.write_gray", "u_line_clock_mux.u_side_a.enable", "u_line_clock_mux.u_side_b.enable", "u_port_control.line_open", "u_port_control.select_a", "u_port_control.select_b"]
+reason = "Gray-coded FIFO pointers, the framer's rate acknowledge, the mux select and gate states, and the port's open and idle levels each cross through a two-flip-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_framer_interface.u_ingress_fifo.storage", "u_framer_interface.u_egress_fifo.storage"]
+reason = "a FIFO word is read only after the write pointer that covers it has crossed through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_line_clock_mux.u_side_a.enable", "u_line_clock_mux.u_side_a.settle", "u_line_clock_mux.u_side_b.enable", "u_line_clock_mux.u_side_b.settle"]
+to = ["u_port_reset.u_line_reset_sync.u_first", "u_port_reset.u_line_reset_sync.u_second"]
+reason = "while neither gate of the line clock mux is open, the line_clk reset synchronizer is held in reset through its asynchronous clear; it releases two line_clk edges after a gate has opened"
+
+[[crossing]]
+scheme = "other"
+from = ["u_framer_interface.fr_out_data"]
+to = ["scan_out"]
+reason = "the scan path from the last flip-flop of a chain to its output, which carries data only in shift, where every flip-flop runs on one clock"

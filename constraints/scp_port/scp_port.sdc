@@ -18,7 +18,7 @@ set line_a_period 1176.5
 set line_b_period 2352.9
 set scan_period 10000.0
 set periods [dict create core_clk $core_period line_a_clk $line_a_period line_b_clk $line_b_period \
-    line_clk_a $line_a_period line_clk_b $line_b_period scan_clk $scan_period]
+    line_clk_a $line_a_period line_clk_b $line_b_period line_clk_test $core_period scan_clk $scan_period]
 
 # Line clock mux output
 set line_clk_pin u_line_clock_mux.u_line_clock_or.u_clock_or/Y
@@ -64,9 +64,29 @@ if {$functional && $tree_built} {
     }
 }
 
-# The two generated clocks share the mux output but never run together.
+# Generate the test clock at the mux as well
+# With the mux live, core_clk also reaches the OR through the test clock
+# muxes, but the generated clocks there stop it. Its own generated clock
+# keeps the shift paths between the line_clk registers and the core
+# registers timed, hold included, in the flow and in the views.
+if {$port_mode eq "live" && $tree_built} {
+    create_generated_clock -name line_clk_test -source [get_ports core_clk] \
+        -master_clock core_clk -divide_by 1 -combinational -add [get_pins $line_clk_pin]
+    set_clock_uncertainty -setup 25 [get_clocks line_clk_test]
+    set_clock_uncertainty -hold 10 [get_clocks line_clk_test]
+
+    # line_clk_test runs only in test, where the core_clk pin carries the
+    # 10 ns scan_clk, so its paths get 13 core cycles, as scan_en's do.
+    set_multicycle_path 13 -setup -from [get_clocks line_clk_test]
+    set_multicycle_path 13 -setup -to [get_clocks line_clk_test]
+    # Keep the hold checks of line_clk_test on the launching edge.
+    set_multicycle_path 12 -hold -from [get_clocks line_clk_test]
+    set_multicycle_path 12 -hold -to [get_clocks line_clk_test]
+}
+
+# The generated clocks share the mux output but never run together.
 if {[llength $line_clocks] == 2} {
-    set_clock_groups -physically_exclusive -group line_clk_a -group line_clk_b
+    set_clock_groups -physically_exclusive -group line_clk_a -group line_clk_b -group line_clk_test
 }
 
 if {$tree_built} {
@@ -88,6 +108,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 source /opt/signoff/sdc.tcl
+
+# Keep hold in hand at the framer inputs with the mux live
+# Only the flow and the views read the constraints with the mux live. After
+# detailed routing the framer input paths read up to 12 ps shorter at FF
+# than on the global routes that their hold was repaired on, so the flow
+# repairs them against a minimum input delay of -15 ps. Every mode keeps 0.
+set framer_hold [expr {$port_mode eq "live" ? -15 : 0}]
 
 # Core ports
 # Every core port is driven by a flip-flop or drives only flip-flops, on
@@ -136,7 +163,7 @@ if {$functional} {
         set budget [expr {0.4 * [dict get $periods $clock]}]
         set outside [at_mean_arrival $clock]
         set_input_delay {*}$outside -max $budget {*}$add $framer_in
-        set_input_delay {*}$outside -min 0 -add_delay $framer_in
+        set_input_delay {*}$outside -min $framer_hold -add_delay $framer_in
         set_output_delay {*}$outside -max $budget {*}$add $framer_out
         set_output_delay {*}$outside -min 0 -add_delay $framer_out
         set add -add_delay
@@ -148,14 +175,27 @@ if {$functional} {
     set_output_delay {*}$outside -min 0 $framer_out
 }
 
-# With the mux live, core_clk also reaches the framer registers through
-# the test clock muxes, which only shift uses. Cut the framer ports from it.
-if {$port_mode eq "live"} {
+# With the mux live and no tree, core_clk also reaches the framer
+# registers through the test clock muxes, which only shift uses. Cut the
+# framer ports from it.
+if {$port_mode eq "live" && !$tree_built} {
     set_false_path -from $framer_in -to [get_clocks core_clk]
 }
 # Cut the framer outputs from core_clk likewise.
-if {$port_mode eq "live"} {
+if {$port_mode eq "live" && !$tree_built} {
     set_false_path -from [get_clocks core_clk] -to $framer_out
+}
+
+# Once the tree is built, the framer ports also get the core budget, as in
+# shift, against line_clk_test at the framer registers. Their hold in
+# shift, from the mean core clock arrival to registers on the later line
+# tree, is then repaired by the flow and carried in the views.
+if {$port_mode eq "live" && $tree_built} {
+    set outside [at_mean_arrival core_clk]
+    set_input_delay {*}$outside -max $core_budget -add_delay $framer_in
+    set_input_delay {*}$outside -min $framer_hold -add_delay $framer_in
+    set_output_delay {*}$outside -max $core_budget -add_delay $framer_out
+    set_output_delay {*}$outside -min 0 -add_delay $framer_out
 }
 
 # Asynchronous ports
@@ -203,10 +243,15 @@ if {$functional} {
     foreach clock $line_clocks {
         dict set family $clock [string index $clock end]
     }
+    set mux_clocks $line_clocks
+    if {[llength [get_clocks -quiet line_clk_test]]} {
+        dict set family line_clk_test core
+        lappend mux_clocks line_clk_test
+    }
     foreach from [dict keys $family] {
         foreach to [dict keys $family] {
             if {[dict get $family $from] eq [dict get $family $to]} continue
-            if {$from in $line_clocks && $to in $line_clocks} continue
+            if {$from in $mux_clocks && $to in $mux_clocks} continue
             set bound [dict get $periods $to]
             # Bound the crossing from $from to $to by the capture period.
             set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]

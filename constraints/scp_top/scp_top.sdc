@@ -185,6 +185,33 @@ if {$mode in {200g 100g}} {
     set_false_path -hold -to $scan_out_ports
 }
 
+# Reset scan segment in the live mode
+# The first stage of a top reset synchronizer takes data only from the
+# scan segment, in shift, when the core clock net carries the 10 ns
+# scan_clk. The live mode times that segment on core_clk for its hold
+# repair, so its setup gets the 13 core cycles of one scan_clk period.
+if {$mode eq "live"} {
+    set first_stages [get_pins {u_plane*.u_reset.u_first/D u_status.u_reset.u_first/D}]
+    # Give the reset scan segment one scan_clk period in the live mode.
+    set_multicycle_path 13 -setup -to $first_stages
+    # Keep the hold check of the reset scan segment on the launching edge.
+    set_multicycle_path 12 -hold -to $first_stages
+}
+
+# Scan links between a partition's own chains
+# Each top chain joins two chains of one partition through top wire. The
+# partition's views end the first on flip-flops of the line clocks as well
+# as of core_clk and start the second on core_clk, so outside shift the
+# link is a crossing that carries nothing. It gets one core cycle and no
+# hold check, as every other crossing.
+if {$functional} {
+    set link_in [get_pins u_port*/scan_in*]
+    # Bound the scan links from the line clocks by one core cycle.
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks line_*] -to $link_in
+    # Skip hold on the scan links from the line clocks.
+    set_false_path -hold -from [get_clocks line_*] -to $link_in
+}
+
 # Functional ports in shift
 # The tester holds the functional inputs and ignores the outputs while it
 # shifts. They get the tester budget so that every port stays timed.

@@ -54,6 +54,11 @@ export POST_IO_PLACEMENT_TCL = $(FLOW_PORT_DIR)/pin_density.tcl
 # area, so the density is set a little above the lower bound that they leave.
 export PLACE_DENSITY_LB_ADDON = 0.05
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
+# The placer swells cells where global routes would fill more than 80% of
+# the derated tracks. At the default of 100%, the egress read data column
+# on the east side and the pin fields under the north edge overflowed by
+# a track on 20 to 30 gcell edges.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCP_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(SCP_ROOT)/flow/scripts/place_repair.tcl
 export SCAN_CHAINS = 4
@@ -62,6 +67,17 @@ export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_SEGMENT_TAILS = 0 u_port_reset.u_line_reset_sync.u_second/QN
 
 # Clock tree
+# SLVT buffers throughout. A skew limit of 30 ps holds the port registers
+# within the port skew window and the line_clk registers well inside 60 ps.
+# A leaf slew of 70 ps at SS saves a level of the tree against 50 ps and
+# stays under 60 ps at the typical corner.
+export PRE_CTS_TCL = $(FLOW_PORT_DIR)/clock_tree.tcl
+export CLOCK_SKEW_LIMIT = 30
+export CLOCK_SINK_SLEW = 70
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL -apply_ndr none $(CTS_TOOL_ARGS)
+export CLOCK_PORTS = core_clk line_a_clk line_b_clk
+
 # The SDC is read again once the tree exists, so that line_clk and the
 # port budgets follow it, before repair.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_cell BUFx16f_ASAP7_75t_SL
-set line_step 210.0
+set line_step 400.0
 
 # Estimate clock wires as M5 and above
 # The platform's clock wire figure is nearly three times M5's resistance,
@@ -90,7 +90,11 @@ foreach iterm [$root_net getITerms] {
 # The leaf drives its partition's clock pin directly and a tap buffer for
 # the top's own sinks of the column, whose tree is grown later. The
 # partition's registers sit behind its own tree, so the pin gets the
-# earliest edge of the column.
+# earliest edge of the column. Below the tap the top's trees take about
+# 150 ps at SS, where a partition takes 207 to 268 ps behind its pin, so
+# two more buffers ahead of each tap bring the top's registers and memories
+# into the partitions' window.
+set tap_delay_stages 2
 proc input_pin {buffer} {
     return [get_pins -of_objects $buffer -filter "direction == input"]
 }
@@ -109,7 +113,13 @@ for {set p 0} {$p < 8} {incr p} {
     set tap [insert_buffer -buffer_cell $tree_cell -load_pins [get_pins $names] \
         -location [list [lindex $leaf_x $p] $trunk_y] -buffer_name clock_tap$p -net_name clock_tap$p]
     lappend tap_nets [output_net $tap]
-    set buffer [insert_buffer -buffer_cell $tree_cell -load_pins [list [input_pin $tap] [get_pins [pin_name $partition_pin]]] \
+    set tap_input $tap
+    for {set stage 0} {$stage < $tap_delay_stages} {incr stage} {
+        set tap_input [insert_buffer -buffer_cell $tree_cell -load_pins [input_pin $tap_input] \
+            -location [list [lindex $leaf_x $p] $trunk_y] -buffer_name clock_delay$p -net_name clock_delay$p]
+        lappend tree_nets [output_net $tap_input]
+    }
+    set buffer [insert_buffer -buffer_cell $tree_cell -load_pins [list [input_pin $tap_input] [get_pins [pin_name $partition_pin]]] \
         -location [list [lindex $leaf_x $p] $trunk_y] -buffer_name clock_leaf$p -net_name clock_leaf$p]
     lappend leaves $buffer
     lappend tree_nets [output_net $buffer]
@@ -179,12 +189,17 @@ lappend tree_nets [output_net $load]
 lappend tree_nets [$root_net getName]
 puts "clock_tree: line of [format %.0f $length] um in $stages stages, [llength $tree_nets] trunk nets"
 
-# Route the trunk on double width and spacing
-if {[[ord::get_db_tech] findNonDefaultRule clock_double] eq "NULL" && [$block findNonDefaultRule clock_double] eq "NULL"} {
-    create_ndr -name clock_double -width *2 -spacing *2
+# Route the trunk at six times the width and twice the spacing
+# The path from the corner to the farthest partition is about 1,330 um of
+# trunk whatever the tree, and its wire resistance sets the insertion. At
+# SS the partition pins saw 441 ps at double width with repeaters every
+# 210 um, and 372 ps at four times and 343 ps at six times the width with
+# repeaters every 400 um.
+if {[[ord::get_db_tech] findNonDefaultRule clock_trunk] eq "NULL" && [$block findNonDefaultRule clock_trunk] eq "NULL"} {
+    create_ndr -name clock_trunk -width *6 -spacing *2
 }
 foreach name $tree_nets {
-    assign_ndr -ndr clock_double -net $name
+    assign_ndr -ndr clock_trunk -net $name
 }
 
 # Keep the trunk on the upper layers where the router takes a rule for it
@@ -221,17 +236,23 @@ puts "clock_tree: $swapped clock gates moved to SLVT"
 # the tool layer gives it.
 set tree_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set gate_tree_options [expr {[info exists ::env(TOP_GATE_TREE_OPTIONS)] ? $::env(TOP_GATE_TREE_OPTIONS) : {}}]
+# Synthesis gives most gates six or seven registers close together, which
+# the gate drives alone. Only the wider and the spread ones get a tree.
 set gated_nets {}
+set gate_count 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+    if {$net eq "NULL"} continue
+    incr gate_count
+    set box [$net getTermBBox]
+    if {[llength [$net getITerms]] > 9 || [$box getDX] + [$box getDY] > 20 * $dbu} { lappend gated_nets [$net getName] }
 }
 if {[llength $gated_nets]} {
     clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -root_buf BUFx12f_ASAP7_75t_SL -apply_ndr none \
         {*}$gate_tree_options
 }
-puts "clock_tree: trees behind [llength $gated_nets] clock gates"
+puts "clock_tree: trees behind [llength $gated_nets] of $gate_count clock gates"
 
 # Grow the trees below the taps
 # Each tap's tree balances the top's own sinks of its column, and takes

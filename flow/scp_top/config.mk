@@ -28,10 +28,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_VIEWS)/lib/NLDM/fakeregfil
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The die takes eight partitions of 147.2 x 170.1 um with 12 um channels,
-# two rows of macro pairs above them and a band for the plane slices.
-export DIE_AREA = 0 0 1270.08 264.6
-export CORE_AREA = 1.08 1.08 1269.0 263.52
+# Eight partitions of 147.31 um with seven channels of 12 um need 1262.5 um,
+# and 3.8 um on each side leave room for the west pins and the clock root:
+# 1270.08 um. A height of a quarter of that, 317.52 um, stacks 8.1 um under
+# the partitions, the partitions' 170.1 um, a 4 um trunk strip, two macro
+# rows of 33.6 um with a 2 um gap, and leaves a plane band of 65 um under
+# the north edge. The first estimate of 810 x 205 um came from partitions
+# of 90 x 104 um; the hardened partition is about 1.6 times that each way.
+export DIE_AREA = 0 0 1270.08 317.52
+export CORE_AREA = 1.08 1.08 1269.0 316.44
 export FOOTPRINT_TCL = $(SCP_TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
@@ -42,11 +47,14 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # Timing-driven placement strung chains of buffers along the plane slices'
 # widest fan-outs, which no repair closes (120,000 buffers at one trial),
-# so the placer goes by wire length and timing is repaired once, behind
+# so the placer goes by wire length. Setup is repaired once after the
+# design repair, with the long nets on the upper layers, and again behind
 # the clock tree.
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(SCP_TOP_FLOW)/global_place_post.tcl
+export PRE_RESIZE_TCL = $(SCP_TOP_FLOW)/resize_pre.tcl
+export POST_RESIZE_TCL = $(SCP_ROOT)/flow/scripts/place_repair.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(SCP_TOP_FLOW)/clock_tree.tcl

@@ -37,15 +37,18 @@ if {$channel > 12.0} { set channel 12.0 }
 if {$channel < 4.0} {
     error "floorplan: partitions of [format %.2f $partition_width] um leave channels of [format %.2f $channel] um"
 }
-set row_start [expr {($die_width - 8 * $partition_width - 7 * $channel) / 2}]
+# Round the pitch down to whole sites, so that no channel grows past the limit.
+set pitch [expr {floor(($partition_width + $channel) / $site_width + 1e-6) * $site_width}]
+set channel [expr {$pitch - $partition_width}]
+set row_start [snap [expr {($die_width - 8 * $partition_width - 7 * $channel) / 2}] $site_width]
 set partition_x {}
 for {set p 0} {$p < 8} {incr p} {
-    set x [snap [expr {$row_start + $p * ($partition_width + $channel)}] $site_width]
+    set x [expr {$row_start + $p * $pitch}]
     lappend partition_x $x
     place_macro -macro_name [[dict get $partitions $p] getName] -location [list $x $south_margin] -orientation R0 -exact
 }
 set partition_top [expr {$south_margin + $partition_height}]
-puts "floorplan: channels [format %.2f $channel] um, partition row [format %.2f $row_start] to [format %.2f [expr {$die_width - $row_start}]] um"
+puts "floorplan: channels [format %.3f $channel] um, partition row [format %.2f $row_start] to [format %.2f [expr {$die_width - $row_start}]] um"
 
 # Trace a macro pin back to the partition pin that drives or reads it
 # Synthesis may leave buffers on these nets, so walk through single-input
@@ -114,6 +117,7 @@ set row_gap 2.16
 set macro_bottom [snap [expr {$partition_top + $trunk_channel}] $row_height]
 set macro_rows [list $macro_bottom [snap [expr {$macro_bottom + $macro_height + $row_gap}] $row_height]]
 set macro_top [expr {[lindex $macro_rows 1] + $macro_height}]
+set pair_edges {}
 dict for {p inst} $partitions {
     set x [lindex $partition_x $p]
     set staging_left [expr {[pin_centre $inst stg_*] <= [pin_centre $inst egf_*]}]
@@ -129,6 +133,7 @@ dict for {p inst} $partitions {
             place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation MY -exact
             place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
         }
+        lappend pair_edges [expr {$west_x + $macro_width}] $east_x
     }
 }
 foreach inst [$block getInsts] {
@@ -136,32 +141,27 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: macro rows at [join $macro_rows { and }] um, top at [format %.2f $macro_top] um"
 
-# Guide each plane slice's cells above its two ports
-# The region is the band above partitions 2k and 2k+1 up to the north edge,
-# under the slice's own fabric pins. It steers global placement only and is
-# dropped after it.
-set plane_regions {}
-for {set k 0} {$k < 4} {incr k} {
-    set left [expr {[lindex $partition_x [expr {2 * $k}]] - ($k > 0 ? $channel / 2 : [lindex $partition_x 0] - [um [$core xMin]])}]
-    set right [expr {[lindex $partition_x [expr {2 * $k + 1}]] + $partition_width + ($k < 3 ? $channel / 2 : 0)}]
-    if {$k == 3} { set right [um [$core xMax]] }
-    lappend plane_regions [list $left $partition_top $right [um [$core yMax]]]
-    set members {}
-    foreach inst [$block getInsts] {
-        if {[string match "u_plane${k}\[./\]*" [string map {\\ {}} [$inst getName]]]} { lappend members $inst }
-    }
-    if {![llength $members]} {
-        puts "floorplan: no cells of plane slice $k found"
-        continue
-    }
-    set region [odb::dbRegion_create $block plane$k]
-    $region setRegionType INCLUSIVE
-    lassign [lindex $plane_regions end] x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set group [odb::dbGroup_create $region plane$k]
-    foreach inst $members { $group addInst $inst }
-    puts "floorplan: plane slice $k, [llength $members] cells in [format {%.1f %.1f %.1f %.1f} $x0 $y0 $x1 $y1]"
+# Keep the channels free for wires and repair buffers
+# Soft blockages keep global placement out of the strip that carries the
+# clock trunk above the partitions, the channels between partitions and
+# the pin channel of each macro pair. Repair buffers and the macro inputs'
+# hold buffers may still go there.
+proc soft_blockage {x0 y0 x1 y1} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
 }
+set core_x0 [um [$core xMin]]
+set core_x1 [um [$core xMax]]
+soft_blockage $core_x0 $partition_top $core_x1 $macro_bottom
+for {set p 0} {$p < 7} {incr p} {
+    soft_blockage [expr {[lindex $partition_x $p] + $partition_width}] [um [$core yMin]] [lindex $partition_x [expr {$p + 1}]] $partition_top
+}
+foreach {west_x east_x} $pair_edges {
+    soft_blockage $west_x $macro_bottom $east_x $macro_top
+}
+puts "floorplan: soft blockages over the trunk strip, 7 partition channels and [expr {[llength $pair_edges] / 2}] pair channels"
 
 # Place a top pin on a die edge
 proc edge_pin {name layer x y} {
@@ -186,13 +186,37 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: $south_count framer-side pins on the south edge"
 
+# Order each plane's fabric pins by the partition pins they serve
+# A cell crosses the partition edge as two 288-bit beats, so fabric bits i
+# and i+288 both come from or go to partition bit i. Each such pair sits
+# together, and the pairs follow the order of the partition's own pins,
+# so that no bit slice is stretched along the edge.
+proc local_x {master pin} {
+    set box [[$master findMTerm $pin] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set plane_names [dict create]
+foreach side {out in} {
+    set order {}
+    for {set bit 0} {$bit < 288} {incr bit} {
+        lappend order [list [local_x $partition_master "cell_${side}_data\[$bit\]"] $bit]
+    }
+    set bits {}
+    foreach entry [lsort -integer -index 0 $order] {
+        lappend bits [lindex $entry 1] [expr {[lindex $entry 1] + 288}]
+    }
+    dict set plane_names $side $bits
+}
+
 # Spread each plane's fabric pins along the north edge above its ports
+# The outgoing stream takes the west half of the span and the incoming one
+# the east half, as the partitions' own cell pins lie.
 set north_layer M5
 for {set k 0} {$k < 4} {incr k} {
     set names {}
     foreach side {out in} {
         lappend names fab${k}_${side}_valid fab${k}_${side}_ready
-        for {set bit 0} {$bit < 576} {incr bit} { lappend names "fab${k}_${side}_data\[$bit\]" }
+        foreach bit [dict get $plane_names $side] { lappend names "fab${k}_${side}_data\[$bit\]" }
     }
     set x0 [expr {[lindex $partition_x [expr {2 * $k}]] + 1.0}]
     set x1 [expr {[lindex $partition_x [expr {2 * $k + 1}]] + $partition_width - 1.0}]
@@ -219,6 +243,79 @@ set y [expr {$die_height - 1.5}]
 foreach name $west_names {
     edge_pin $name M4 0 $y
     set y [expr {$y - 0.768}]
+}
+
+# Fix a cell on the row and site nearest a point
+proc fix_cell {inst x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax]} continue
+        set site [$row getSpacing]
+        set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+    }
+    error "floorplan: no row at [expr {double($y) / $dbu}] um for [$inst getName]"
+}
+
+# Fix the reset synchronizers in the middle of their blocks
+# The synchronizers of the plane slices and of the status block are chained
+# for scan, and the placer would pull each one towards its scan neighbours
+# and away from the thousands of registers that its reset reaches. Each
+# plane's pair sits above the channel between its two partitions, in the
+# middle of the plane band, and the status block's pair beside its pins.
+set band_y [expr {($macro_top + [um [$core yMax]]) / 2}]
+set status_y {}
+foreach bterm [$block getBTerms] {
+    if {![string match stat_* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend status_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set status_y [expr {[tcl::mathop::+ {*}$status_y] / [llength $status_y]}]
+set sync_places {}
+for {set k 0} {$k < 4} {incr k} {
+    lappend sync_places u_plane$k [expr {[lindex $partition_x [expr {2 * $k}]] + $partition_width + $channel / 2}] $band_y
+}
+lappend sync_places u_status [expr {[um [$core xMin]] + 6.0}] $status_y
+foreach {owner x y} $sync_places {
+    foreach stage {u_first u_second} {
+        set inst [$block findInst "$owner.u_reset.$stage"]
+        if {$inst eq "NULL"} { error "floorplan: no reset synchronizer $owner.u_reset.$stage" }
+        fix_cell $inst $x $y
+        set x [expr {$x + [um [[$inst getMaster] getWidth]] + 0.54}]
+    }
+}
+puts "floorplan: [expr {[llength $sync_places] / 3}] reset synchronizers fixed, plane band centre at [format %.2f $band_y] um"
+
+# Gather the status registers of each block beside its synchronizer
+# The status counters move west from plane to plane in a chain of 80-bit
+# registers. Left free, the placer spreads each chain evenly along the die,
+# away from the reset of the block that owns it. Each block's registers go
+# into a small region around its synchronizer.
+set status_box 24.0
+foreach {owner x y} $sync_places {
+    set pattern [expr {$owner eq "u_status" ? "u_status.*" : "$owner.g_status*"}]
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [$inst getPlacementStatus] ne "FIRM"} {
+            lappend members $inst
+        }
+    }
+    set x0 [expr {max([um [$core xMin]], $x - $status_box / 2)}]
+    set y0 [expr {$y - $status_box / 2}]
+    set region [odb::dbRegion_create $block ${owner}_status]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round(($x0 + $status_box) * $dbu)}] [expr {round(($y0 + $status_box) * $dbu)}]
+    set group [odb::dbGroup_create $region ${owner}_status]
+    foreach inst $members { $group addInst $inst }
+    puts "floorplan: [llength $members] status registers of $owner within [format {%.1f %.1f} $x0 $y0] + $status_box um"
 }
 
 # Check that every pin is placed

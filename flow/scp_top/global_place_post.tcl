@@ -1,12 +1,13 @@
 # scp_top after global placement
 
-# Drop the plane slice regions
-# They only guide global placement. As fences they would keep the top's
-# other cells, and the buffers that repair adds later, out of the band.
+# Drop the status regions
+# They only gather each block's status registers during global placement.
+# Kept, they would also pull the buffers that repair adds to those
+# registers' nets into the same small boxes.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
-    if {[string match plane* [$group getName]]} { odb::dbGroup_destroy $group }
+    if {[string match *_status [$group getName]]} { odb::dbGroup_destroy $group }
 }
 foreach region [$block getRegions] {
-    if {[string match plane* [$region getName]]} { odb::dbRegion_destroy $region }
+    if {[string match *_status [$region getName]]} { odb::dbRegion_destroy $region }
 }

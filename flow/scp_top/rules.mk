@@ -25,10 +25,10 @@ $(TOP)/keys/synth: FORCE
 	$(call update_key,$@,rtl/scp_top.f $(TOP_RTL) rtl/port/scp_port.sv $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE) $(SYNTH_CLOCK_GATE))
 
 $(TOP)/keys/floorplan: $(TOP)/keys/synth FORCE
-	$(call update_key,$@,$< $(TOP_CONFIG) $(TOP_PORT_FILES) flow/scp_top/floorplan.tcl flow/scp_top/pdn.tcl,$(DONT_USE))
+	$(call update_key,$@,$< $(TOP_CONFIG) $(TOP_PORT_FILES) flow/scp_top/floorplan.tcl flow/scp_top/pdn.tcl $(wildcard tools/top.mk),$(DONT_USE))
 
 $(TOP)/keys/place: $(TOP)/keys/floorplan FORCE
-	$(call update_key,$@,$< flow/scp_top/global_place_post.tcl,)
+	$(call update_key,$@,$< flow/scp_top/global_place_post.tcl flow/scp_top/resize_pre.tcl flow/scripts/place_repair.tcl,)
 
 $(TOP)/keys/cts: $(TOP)/keys/place FORCE
 	$(call update_key,$@,$< flow/scp_top/clock_tree.tcl flow/scp_top/post_cts.tcl $(wildcard tools/top.mk),)
@@ -37,10 +37,13 @@ $(TOP)/keys/report: $(TOP)/keys/place FORCE
 	$(call update_key,$@,$< $(TOP_MODE_SDC) flow/scripts/placed_report.tcl,)
 
 $(TOP)/keys/clock: $(TOP)/keys/cts FORCE
-	$(call update_key,$@,$< flow/scp_top/clock_report.tcl,)
+	$(call update_key,$@,$< flow/scp_top/clock_report.tcl $(TOP_PORT_VIEWS)/scp_port_typical.lib,$(TOP_PORT_INSERTION))
+
+$(TOP)/keys/early: $(TOP)/keys/report FORCE
+	$(call update_key,$@,$< signoff/scp_top.toml signoff/scp_top.limits.toml designs/scp_top.json,)
 
 $(TOP)/keys/picture: $(TOP)/keys/report FORCE
-	$(call update_key,$@,$< flow/scripts/picture.tcl,)
+	$(call update_key,$@,$< flow/scp_top/picture.tcl,)
 
 # Synthesize the top with the partitions as black boxes
 $(TOP)/rtl.f: $(TOP)/keys/synth
@@ -84,14 +87,27 @@ $(TOP)/scp_top_placed.def: $(TOP)/keys/report $(TOP)/stamps/place
 $(TOP)/scp_top_placed.png: $(TOP)/keys/picture $(TOP)/scp_top_placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/scp_top_placed.def PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PICTURE_LEFS='$(abspath $(TOP_PORT_VIEWS))/scp_port.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef' \
-	  openroad -no_splash -exit flow/scripts/picture.tcl
+	  openroad -no_splash -exit flow/scp_top/picture.tcl
 
-# Report clock insertion and skew behind the tree
+# Report clock insertion and skew behind the tree at each corner
+# The partition's own core_clk insertion to its earliest and latest
+# register (ps) was measured on the routed partition with extracted wires.
+TOP_PORT_INSERTION := slow 207.1 268.2 typical 158.1 206.5 fast 132.9 176.3
+TOP_CORNER_LIBS_slow = $(SLOW_LIBS)
+TOP_CORNER_LIBS_typical = $(TYPICAL_LIBS)
+TOP_CORNER_LIBS_fast = $(FAST_LIBS)
+
 $(TOP)/reports/clock.txt: $(TOP)/keys/clock $(TOP)/stamps/cts
 	@mkdir -p $(TOP)/reports
-	REPORT_DB=$(TOP_ORFS_RESULTS)/4_cts.odb REPORT_DIR=$(TOP)/reports REPORT_SDC=constraints/scp_top/scp_top_200g.sdc \
-	  REPORT_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(run_router) flow/scp_top/clock_report.tcl > $(TOP)/reports/clock_report.log 2>&1
+	@rm -f $@
+	@set -- $(TOP_PORT_INSERTION); while [ $$# -ge 3 ]; do \
+	  corner=$$1; inside="$$2 $$3"; shift 3; \
+	  case $$corner in slow) libs='$(TOP_CORNER_LIBS_slow)';; typical) libs='$(TOP_CORNER_LIBS_typical)';; fast) libs='$(TOP_CORNER_LIBS_fast)';; esac; \
+	  REPORT_DB=$(TOP_ORFS_RESULTS)/4_cts.odb REPORT_FILE=$@ REPORT_SDC=constraints/scp_top/scp_top_200g.sdc \
+	    REPORT_CORNER=$$corner PORT_INSERTION_PS="$$inside" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    REPORT_LIBS="$$libs $(TOP_MEMORY_LIB) $(abspath $(TOP_PORT_VIEWS))/scp_port_$$corner.lib" \
+	    $(run_router) flow/scp_top/clock_report.tcl > $(TOP)/reports/clock_$$corner.log 2>&1 || exit 1; \
+	done
 	@cat $@
 
 scp_top-synth: $(TOP)/synth/scp_top.v
@@ -102,9 +118,12 @@ scp_top-report: $(TOP)/scp_top_placed.def
 scp_top-picture: $(TOP)/scp_top_placed.png
 scp_top-clock: $(TOP)/reports/clock.txt
 
-# Check the top's constraints on the synthesized netlist
-scp_top-early: $(TOP)/synth/scp_top.v
-	signoff run signoff/scp_top.toml --early $(TOP)/synth/scp_top.v --out $(BUILD)/signoff-top-early
+# Check the top's constraints and taps on the placed DEF
+$(TOP)/stamps/early: $(TOP)/keys/early $(TOP)/scp_top_placed.def
+	signoff run signoff/scp_top.toml --early $(TOP)/scp_top_placed.def --out $(BUILD)/signoff-top-early
+	@touch $@
+
+scp_top-early: $(TOP)/stamps/early
 
 scp_top-clean:
 	rm -rf $(addprefix $(TOP)/,keys stamps synth orfs reports rtl.f scp_top_placed.def scp_top_placed.png)

@@ -1,13 +1,28 @@
-# Placed timing report
+# Layout timing report
 
-# Load the placed layout at the slow corner
+# Load the layout at the slow corner
 foreach lib $::env(REPORT_LIBS) {
     read_liberty $lib
 }
 read_db $::env(REPORT_DB)
+if {[info exists ::env(REPORT_PARASITICS)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Estimate the wires of a placed layout or extract those of a routed one
+if {[info exists ::env(REPORT_SPEF)]} {
+    read_spef $::env(REPORT_SPEF)
+} elseif {[info exists ::env(REPORT_PARASITICS)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(REPORT_FILE)].spef
+    write_spef $spef
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 set report [open $::env(REPORT_FILE) w]
 proc note {text} {
@@ -42,7 +57,7 @@ foreach group [lsort [sta::path_group_names]] {
 }
 
 # Stop here for a mode's summary
-if {![info exists ::env(REPORT_DEF)]} {
+if {![info exists ::env(REPORT_DEF)] && ![info exists ::env(REPORT_DETAIL)]} {
     close $report
     exit
 }
@@ -66,12 +81,17 @@ set kinds [dict create]
 set total 0
 set slvt 0
 set area 0.0
+set tap_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    set area [expr {$area + [$master getWidth] * [$master getHeight] * $to_um * $to_um}]
+    set cell_area [expr {[$master getWidth] * [$master getHeight] * $to_um * $to_um}]
     switch -glob -- $name {
-        TAPCELL* - FILLER* - DECAP* { dict incr kinds physical; continue }
+        TAPCELL* { set tap_area [expr {$tap_area + $cell_area}]; dict incr kinds tap; continue }
+        FILLER* - DECAP* { dict incr kinds filler; continue }
+    }
+    set area [expr {$area + $cell_area}]
+    switch -glob -- $name {
         BUF* - HB* { dict incr kinds buffer }
         INV* - CKINV* { dict incr kinds inverter }
         TIE* { dict incr kinds tie }
@@ -89,8 +109,8 @@ foreach kind [lsort [dict keys $kinds]] {
     note "  $kind [dict get $kinds $kind]"
 }
 note [format "SLVT: %d cells, %.1f%%" $slvt [expr {100.0 * $slvt / $total}]]
-note [format "area: %.1f um2 in a core of %.2f x %.2f um, utilization %.1f%%" $area \
-    [expr {[$core dx] * $to_um}] [expr {[$core dy] * $to_um}] [expr {100.0 * $area / $core_area}]]
+note [format "area: %.1f um2 of cells and %.1f um2 of taps in a core of %.2f x %.2f um, utilization %.1f%%" $area \
+    $tap_area [expr {[$core dx] * $to_um}] [expr {[$core dy] * $to_um}] [expr {100.0 * ($area + $tap_area) / $core_area}]]
 
 # Follow scan_en through its buffer tree
 set nets [list [[$block findBTerm scan_en] getNet]]
@@ -124,4 +144,6 @@ if {[info exists ::env(REPORT_PINS)]} {
 }
 close $report
 
-write_def $::env(REPORT_DEF)
+if {[info exists ::env(REPORT_DEF)]} {
+    write_def $::env(REPORT_DEF)
+}

@@ -118,6 +118,20 @@ proc strip_order {segments band} {
     return $order
 }
 
+# Return whether a flip-flop is clocked from the core_clk pin, directly or
+# through a clock gate. The tree is not built yet.
+proc core_clocked {inst} {
+    set core_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq $core_net} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[string match ICG* [[$driver getMaster] getName]] && [[$driver findITerm CLK] getNet] eq $core_net} { return 1 }
+    }
+    return 0
+}
+
 proc net_of {block iterm name} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -140,6 +154,20 @@ set listing [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 set buffer_master [[ord::get_db] findMaster $::env(SCAN_BUFFER)]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order [strip_order [lsort -integer -index 1 [lindex $strips $chain]] $band]
+
+    # End the chain on a core_clk flip-flop
+    # scan_out is timed against the core clock, so a chain that ended on a
+    # line_clk flip-flop would make the port a clock crossing, depending on
+    # which flip-flop the placement happened to put last. The nearest core
+    # flip-flop that stands alone is moved to the end.
+    if {![core_clocked [lindex $order end]]} {
+        for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+            set flop [lindex $order $index]
+            if {[dict exists $next_of $flop] || [dict exists $previous_of $flop] || ![core_clocked $flop]} continue
+            set order [concat [lreplace $order $index $index] [list $flop]]
+            break
+        }
+    }
 
     # Start at scan_in, or behind the RTL's own scan segment
     if {[dict exists $segment_tails $chain]} {
