@@ -49,6 +49,16 @@ commit of its inputs.
      - 0
      -
      -
+   * - `Partition sign-off <port-signoff.rst>`_
+     - partition
+     - whole sign-off run: FAIL (crossings; mutants, rtl, record not run through)
+     - slack check passes
+     -
+     - slack check passes
+     - 0
+     - 0
+     -
+     -
    * - `Top placement, first <top-place.rst>`_
      - top
      - placement
