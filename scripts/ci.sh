@@ -55,7 +55,7 @@ slack_step() {
 step model "reference model tests" python3 tests/model/test_scp_model.py
 step floorplan_check_test "floorplan check on made-up layouts" python3 tests/floorplan/test_check_floorplan.py
 
-signoff_step port_bench "partition: lock, design and bench" signoff/scp_port.toml --only lock,design,bench --out build/signoff-ci/port
+signoff_step port_bench "partition: lock, design, bench and mutants" signoff/scp_port.toml --only lock,design,bench,mutants --out build/signoff-ci/port
 signoff_step top_bench "top: lock, design and bench" signoff/scp_top.toml --only lock,design,bench --out build/signoff-ci/top
 
 step port_flow "partition: synthesis, floorplan, scan, placement" make scp_port-report
