@@ -72,10 +72,10 @@ commit of its inputs.
    * - `Top placement, regional resets <top-place.rst>`_
      - top
      - placement
-     - +2.8
+     - +28.4 (-118.7 in the clean build of fafead0)
      - 0
-     - +6.9
+     - +6.6
      -
      -
-     - 238,409
-     - 126,163
+     - 238,560
+     - 128,016

@@ -79,3 +79,22 @@ partition's own insertion, 207 to 268 ps, included):
 The insertion is an estimate: the tree is built without timing repair,
 and the partition views come from the routed partition of an earlier
 commit. Routing, hold repair, IR drop and the top's sign-off are not run.
+
+A clean build of commit fafead0, in which the partition was synthesized,
+placed, routed and abstracted again from the RTL with the reset
+synchronizer change, placed the top with negative slack:
+
+.. code-block:: text
+
+   asynchronous        -746.4    -2009.8      4          none
+   core_clk            -118.7    -3051.1     31      10.3        0.0      0
+   line_a_clk_0        -476.2     -476.2      1     121.0        0.0      0
+   line_b_clk_0        -501.4     -501.4      1     127.4        0.0      0
+   path delay          -143.5     -189.7      2          none
+   -118.7  12  u_plane0.u_reset.u_second/QN  u_plane0.g_status[1].g_copy.copy_q[25]/D
+
+The line clock endpoints are the scan links between a partition's two
+chains, which the new views end on line clock flip-flops; their bound must
+be taken through the partition's scan outputs. The core clock paths run
+from plane 0's reset synchronizer to its status copy registers. This miss
+is listed in ``signoff/pending`` until the next top run.

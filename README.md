@@ -22,7 +22,7 @@ run) and a57598a to the commit of this README (top placement).
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | routed: WNS +16.9 ps, sign-off slack check passes in all modes and corners | [partition route](runs/port-route.rst) |
-| core clock setup, top | as above | placed, ideal clocks: WNS +28.4 ps | [top placement](runs/top-place.rst) |
+| core clock setup, top | as above | placed, ideal clocks: WNS +28.4 ps on the partition views before its last RTL change; -118.7 ps in a clean build of fafead0 (listed in `signoff/pending`) | [top placement](runs/top-place.rst) |
 | hold | 10 ps uncertainty, SS and FF | partition routed: +20.6 ps at SS; sign-off slack check passes at FF | [partition route](runs/port-route.rst) |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
