@@ -199,17 +199,17 @@ if {$mode eq "live"} {
 }
 
 # Scan links between a partition's own chains
-# Each top chain joins two chains of one partition through top wire. The
-# partition's views end the first on flip-flops of the line clocks as well
-# as of core_clk and start the second on core_clk, so outside shift the
-# link is a crossing that carries nothing. It gets one core cycle and no
-# hold check, as every other crossing.
+# Each top chain joins chains 2j and 2j+1 of one partition through top
+# wire. The partition's views end and start these chains on flip-flops of
+# core_clk and of the line clocks, so outside shift a link is a crossing
+# that carries nothing. It gets one core cycle and no hold check, as every
+# other crossing.
 if {$functional} {
-    set link_in [get_pins u_port*/scan_in*]
-    # Bound the scan links from the line clocks by one core cycle.
-    set_max_delay -ignore_clock_latency $core_period -from [get_clocks line_*] -to $link_in
-    # Skip hold on the scan links from the line clocks.
-    set_false_path -hold -from [get_clocks line_*] -to $link_in
+    set link_out [get_pins {u_port*/scan_out[0] u_port*/scan_out[2]}]
+    # Bound the scan links between a partition's chains by one core cycle.
+    set_max_delay -ignore_clock_latency $core_period -through $link_out
+    # Skip hold on the scan links between a partition's chains.
+    set_false_path -hold -through $link_out
 }
 
 # Functional ports in shift

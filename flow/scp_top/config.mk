@@ -28,13 +28,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_VIEWS)/lib/NLDM/fakeregfil
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# Eight partitions of 147.31 um with seven channels of 12 um need 1262.5 um,
-# and 3.8 um on each side leave room for the west pins and the clock root:
-# 1270.08 um. A height of a quarter of that, 317.52 um, stacks 8.1 um under
-# the partitions, the partitions' 170.1 um, a 4 um trunk strip, two macro
-# rows of 33.6 um with a 2 um gap, and leaves a plane band of 65 um under
-# the north edge. The first estimate of 810 x 205 um came from partitions
-# of 90 x 104 um; the hardened partition is about 1.6 times that each way.
+# Eight partitions of 147.1 to 147.3 um with seven channels of 12 um need
+# up to 1262.5 um, and at least 3.8 um on each side leave room for the west
+# pins and the clock root: 1270.08 um. A quarter of that, 317.52 um, stacks
+# 8.1 um under the partitions, their 170.1 um, a 4 um trunk strip and two
+# macro rows of 33.6 um with a 2 um gap, and leaves a plane band of 65 um
+# under the north edge. The first estimate of 810 x 205 um came from
+# partitions of 90 x 104 um; the hardened partition is about 1.6 times
+# that each way.
 export DIE_AREA = 0 0 1270.08 317.52
 export CORE_AREA = 1.08 1.08 1269.0 316.44
 export FOOTPRINT_TCL = $(SCP_TOP_FLOW)/floorplan.tcl

@@ -92,7 +92,7 @@ $(TOP)/scp_top_placed.png: $(TOP)/keys/picture $(TOP)/scp_top_placed.def
 # Report clock insertion and skew behind the tree at each corner
 # The partition's own core_clk insertion to its earliest and latest
 # register (ps) was measured on the routed partition with extracted wires.
-TOP_PORT_INSERTION := slow 207.1 268.2 typical 158.1 206.5 fast 132.9 176.3
+TOP_PORT_INSERTION := slow 213.4 277.3 typical 168.5 217.7 fast 145.6 189.1
 TOP_CORNER_LIBS_slow = $(SLOW_LIBS)
 TOP_CORNER_LIBS_typical = $(TYPICAL_LIBS)
 TOP_CORNER_LIBS_fast = $(FAST_LIBS)
