@@ -98,3 +98,37 @@ chains, which the new views end on line clock flip-flops; their bound must
 be taken through the partition's scan outputs. The core clock paths run
 from plane 0's reset synchronizer to its status copy registers. This miss
 is listed in ``signoff/pending`` until the next top run.
+
+Clock tree with repair on the partition views written after the reset
+synchronizer change (the partition's own insertion 213.4 to 277.3 ps at
+SS): the trunk's rule went from double to six times the width at double
+spacing, with repeaters every 400 um, which brought the partition pins
+from 441 to 343 ps at SS. Trees were built only behind the 105 clock gates
+that are wide or spread out, and the tree step's memory fell from 27.5 to
+2.7 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (limit 650 ps)
+     - skew (limit 120 ps)
+     - fabric register spread about the mean (ps)
+   * - SS
+     - 615.9
+     - 91.0
+     - -10.7 / +13.9
+   * - TT
+     - 482.2
+     - 74.2
+     - -9.0 / +10.0
+   * - FF
+     - 412.8
+     - 69.0
+     - -8.9 / +8.9
+
+Setup and hold then met at SS and FF in 200g, at the cost of 29,667 hold
+buffers, about 22,900 of them on the framer inputs, because the top times
+the framer budgets from the line clock pins while the partition captures
+190 to 240 ps later through its own line clock tree. These figures are
+estimates from placement, with the typical-only macro views.

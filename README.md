@@ -31,8 +31,8 @@ run) and a57598a to the commit of this README (top placement).
 | die | about 4:1 | 1,267.9 x 315.4 um (4.0:1) | [top placement](runs/top-place.rst) |
 | partition starting utilization | 60% | 60% (147.2 x 170.1 um) | [partition placement](runs/port-place.rst) |
 | channels between partitions | 12 um or less | 12 um or less (floorplan check) | [top placement](runs/top-place.rst) |
-| core clock insertion, skew, flat | 650 ps, 120 ps | 610.9 ps, 89.7 ps (clock trial, estimate) | [top placement](runs/top-place.rst) |
-| core clock insertion in a partition | 230 ps at SS (the partition's share) | 268.3 ps | [partition route](runs/port-route.rst) |
+| core clock insertion, skew, flat | 650 ps, 120 ps | 615.9 ps, 91.0 ps at SS after the top's tree and repair, with the partition's 277.3 ps inside (estimate, not routed) | [top placement](runs/top-place.rst) |
+| core clock insertion in a partition | 230 ps at SS (the partition's share) | 268.3 ps (277.3 ps after the reset synchronizer change) | [partition route](runs/port-route.rst) |
 | line clock insertion, skew | 400 ps, 60 ps | 236.2 ps, 50.9 ps in both mux positions | [partition route](runs/port-route.rst) |
 | SLVT share | 25% of cells a level | 15.4% partition (routed), 20.2% top (placed) | [partition route](runs/port-route.rst), [top placement](runs/top-place.rst) |
 | static IR drop | 1.0% partition, 2.0% top | partition: sign-off ir check passes; top not run | [partition route](runs/port-route.rst) |
