@@ -79,3 +79,13 @@ commit of its inputs.
      -
      - 238,560
      - 128,016
+   * - `Partition sign-off, second run <port-signoff-2.rst>`_
+     - partition
+     - whole sign-off run: FAIL (two stale pending rows; mutants open as a tool fault; crossings passed once its stale entry went)
+     - +18.2
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 16,163
+     - 102,554

@@ -90,8 +90,3 @@ from = ["u_line_clock_mux.u_side_a.enable", "u_line_clock_mux.u_side_a.settle", 
 to = ["u_port_reset.u_line_reset_sync.u_first", "u_port_reset.u_line_reset_sync.u_second"]
 reason = "while neither gate of the line clock mux is open, the line_clk reset synchronizer is held in reset through its asynchronous clear; it releases two line_clk edges after a gate has opened"
 
-[[crossing]]
-scheme = "other"
-from = ["u_framer_interface.fr_out_data"]
-to = ["scan_out"]
-reason = "the scan path from the last flip-flop of a chain to its output, which carries data only in shift, where every flip-flop runs on one clock"

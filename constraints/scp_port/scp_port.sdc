@@ -109,12 +109,15 @@ set_timing_derate -late -net_delay 1.05
 
 source /opt/signoff/sdc.tcl
 
-# Keep hold in hand at the framer inputs with the mux live
+# Keep hold in hand at the input ports with the mux live
 # Only the flow and the views read the constraints with the mux live. After
-# detailed routing the framer input paths read up to 12 ps shorter at FF
-# than on the global routes that their hold was repaired on, so the flow
-# repairs them against a minimum input delay of -15 ps. Every mode keeps 0.
+# detailed routing the input port paths read up to 12 ps shorter at FF than
+# on the global routes that their hold was repaired on, so the flow repairs
+# them against a negative minimum input delay: -15 ps at the framer inputs
+# and -8 ps at the core inputs, where more hold buffers would crowd the pin
+# field under the north edge. Every mode keeps 0.
 set framer_hold [expr {$port_mode eq "live" ? -15 : 0}]
+set core_hold [expr {$port_mode eq "live" ? -8 : 0}]
 
 # Core ports
 # Every core port is driven by a flip-flop or drives only flip-flops, on
@@ -130,7 +133,7 @@ set core_out [get_ports {stg_wen stg_waddr* stg_wdata* stg_ren stg_raddr* egf_we
                         cell_out_valid cell_out_last cell_out_data* cell_in_ready cfg_ready stat_chunk_drops* stat_cell_drops*}]
 set outside [at_mean_arrival $core_clock]
 set_input_delay {*}$outside -max $core_budget $core_in
-set_input_delay {*}$outside -min 0 $core_in
+set_input_delay {*}$outside -min $core_hold $core_in
 set_output_delay {*}$outside -max $core_budget $core_out
 set_output_delay {*}$outside -min 0 $core_out
 

@@ -54,11 +54,12 @@ export POST_IO_PLACEMENT_TCL = $(FLOW_PORT_DIR)/pin_density.tcl
 # area, so the density is set a little above the lower bound that they leave.
 export PLACE_DENSITY_LB_ADDON = 0.05
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
-# The placer swells cells where global routes would fill more than 80% of
+# The placer swells cells where global routes would fill more than 75% of
 # the derated tracks. At the default of 100%, the egress read data column
 # on the east side and the pin fields under the north edge overflowed by
-# a track on 20 to 30 gcell edges.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+# a track on 20 to 30 gcell edges, and at 80% one edge still did once the
+# hold buffers at the ports were added.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCP_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(SCP_ROOT)/flow/scripts/place_repair.tcl
 export SCAN_CHAINS = 4
