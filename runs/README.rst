@@ -89,3 +89,13 @@ commit of its inputs.
      - 0
      - 16,163
      - 102,554
+   * - `Top placement with scan <top-place-scan.rst>`_
+     - top
+     - placement, scan stitched
+     - -413.0
+     - -31,553.7
+     - +19.8
+     -
+     -
+     - 241,207
+     - 126,811

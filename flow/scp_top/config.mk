@@ -42,6 +42,20 @@ export FOOTPRINT_TCL = $(SCP_TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(SCP_TOP_FLOW)/pdn.tcl
+
+# Scan
+# The top's flip-flops are swapped for scan flip-flops after the floorplan
+# and stitched by location after the first global placement into sixteen
+# strips, west to east. Top chain k runs through chains 2j and 2j+1 of
+# partition k/2 (j = k mod 2) in the RTL and then through strip k to
+# scan_out[k]. Chain 0 also takes the reset synchronizers' segment, which
+# the RTL hangs behind partition 0's chain 1 and ends at the status reader.
+export POST_FLOORPLAN_TCL = $(SCP_ROOT)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCP_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_SEGMENT_TAILS = 0 u_status.u_reset.u_second/QN \
+  $(foreach k,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,$(k) u_port$(shell echo $$(($(k) / 2)))/scan_out[$(shell echo $$(($(k) % 2 * 2 + 1)))])
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -25,10 +25,10 @@ $(TOP)/keys/synth: FORCE
 	$(call update_key,$@,rtl/scp_top.f $(TOP_RTL) rtl/port/scp_port.sv $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE) $(SYNTH_CLOCK_GATE))
 
 $(TOP)/keys/floorplan: $(TOP)/keys/synth FORCE
-	$(call update_key,$@,$< $(TOP_CONFIG) $(TOP_PORT_FILES) flow/scp_top/floorplan.tcl flow/scp_top/pdn.tcl $(wildcard tools/top.mk),$(DONT_USE))
+	$(call update_key,$@,$< $(TOP_CONFIG) $(TOP_PORT_FILES) flow/scp_top/floorplan.tcl flow/scp_top/pdn.tcl flow/scripts/scan_swap.tcl $(wildcard tools/top.mk),$(DONT_USE))
 
 $(TOP)/keys/place: $(TOP)/keys/floorplan FORCE
-	$(call update_key,$@,$< flow/scp_top/global_place_post.tcl flow/scp_top/resize_pre.tcl flow/scripts/place_repair.tcl,)
+	$(call update_key,$@,$< flow/scp_top/global_place_post.tcl flow/scp_top/resize_pre.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl,)
 
 $(TOP)/keys/cts: $(TOP)/keys/place FORCE
 	$(call update_key,$@,$< flow/scp_top/clock_tree.tcl flow/scp_top/post_cts.tcl $(wildcard tools/top.mk),)

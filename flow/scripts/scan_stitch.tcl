@@ -194,10 +194,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 
     # End at scan_out, through a buffer in place of its tie cell
+    # Where the RTL joins scan_out to a block's scan output instead (the
+    # top, whose chains run through the partitions first), the port is
+    # taken off that net and given a net of its own.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set out_net [$port getNet]
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal]} { odb::dbInst_destroy [$iterm getInst] }
+    if {$out_net ne "NULL"} {
+        set others 0
+        foreach iterm [$out_net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            } else {
+                incr others
+            }
+        }
+        if {$others || [llength [$out_net getITerms]]} {
+            $port disconnect
+            set out_net "NULL"
+        }
+    }
+    if {$out_net eq "NULL"} {
+        set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        $port connect $out_net
     }
     set last [lindex $order end]
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]

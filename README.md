@@ -25,7 +25,7 @@ run (the layout of da6018b's RTL), and the top's from a57598a to da6018b
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | routed: WNS +11.0 ps (flow), +18.2 ps (sign-off); slack check passes in all modes and corners | [partition sign-off 2](runs/port-signoff-2.rst) |
-| core clock setup, top | as above | placed, ideal clocks: WNS +28.4 ps on the partition views before its last RTL change; -118.7 ps in a clean build of fafead0 (listed in `signoff/pending`) | [top placement](runs/top-place.rst) |
+| core clock setup, top | as above | placed with scan, ideal clocks: WNS -413.0 ps (listed in `signoff/pending`); +28.4 ps before scan | [top placement with scan](runs/top-place-scan.rst), [top placement](runs/top-place.rst) |
 | hold | 10 ps uncertainty, SS and FF | partition routed: +25.1 ps at SS, +6.4 ps at FF (sign-off +6.4 ps) | [partition sign-off 2](runs/port-signoff-2.rst) |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
@@ -63,8 +63,11 @@ Closed:
 Open (the items the sign-off command or the project's scripts judge stand
 in `signoff/pending` with their figures):
 
-- The top's scan stitching (written, not yet seen through placement),
-  clock tree, routing, GDS and a whole sign-off run. The partition's
+- The top now places with its flip-flops swapped and stitched into 16
+  chains through the partitions, but at -413.0 ps core setup at SS
+  ([top placement with scan](runs/top-place-scan.rst)); its clock tree,
+  routing, GDS, a scan shift simulation of its chains and a whole sign-off
+  run are not done. The partition's
   second whole run failed only on two pending rows that no longer failed
   (removed since) and on a stale crossing entry (removed; the crossing
   check then passed alone); a whole run with the configuration as it now
