@@ -55,8 +55,8 @@ slack_step() {
 step model "reference model tests" python3 tests/model/test_scp_model.py
 step floorplan_check_test "floorplan check on made-up layouts" python3 tests/floorplan/test_check_floorplan.py
 
-signoff_step port_bench "partition: lock, design, bench and mutants" signoff/scp_port.toml --only lock,design,bench,mutants --out build/signoff-ci/port
-signoff_step top_bench "top: lock, design and bench" signoff/scp_top.toml --only lock,design,bench --out build/signoff-ci/top
+signoff_step port_bench "partition: lock, design, bench, coverage and mutants" signoff/scp_port.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/port
+signoff_step top_bench "top: lock, design, bench and coverage" signoff/scp_top.toml --only lock,design,bench,coverage --out build/signoff-ci/top
 
 step port_flow "partition: synthesis, floorplan, scan, placement" make scp_port-report
 step port_equivalence "partition: synthesized netlist equal to the RTL" make scp_port-equivalence

@@ -96,7 +96,8 @@ make ci                            # the test command
 ```
 
 `make ci` runs the reference model's tests, the sign-off command's lock,
-design and bench checks at both levels, the flow at full size to placement
+design, bench and coverage checks at both levels (90% of lines and
+branches; both passed alone on the commit that added them to CI), the flow at full size to placement
 at both levels, equivalence of each netlist to its RTL, the floorplan,
 scan, reset and slack checks, and the early sign-off on each placed
 layout. It ends with a line of passed and failed steps. `.ci/run` installs
