@@ -54,8 +54,11 @@ export POST_FLOORPLAN_TCL = $(SCP_ROOT)/flow/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCP_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
-export SCAN_SEGMENT_TAILS = 0 u_status.u_reset.u_second/QN \
-  $(foreach k,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,$(k) u_port$(shell echo $$(($(k) / 2)))/scan_out[$(shell echo $$(($(k) % 2 * 2 + 1)))])
+export SCAN_SEGMENT_TAILS = 0 u_status.u_reset.u_second/QN 1 u_port0/scan_out[3] \
+  2 u_port1/scan_out[1] 3 u_port1/scan_out[3] 4 u_port2/scan_out[1] 5 u_port2/scan_out[3] \
+  6 u_port3/scan_out[1] 7 u_port3/scan_out[3] 8 u_port4/scan_out[1] 9 u_port4/scan_out[3] \
+  10 u_port5/scan_out[1] 11 u_port5/scan_out[3] 12 u_port6/scan_out[1] 13 u_port6/scan_out[3] \
+  14 u_port7/scan_out[1] 15 u_port7/scan_out[3]
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

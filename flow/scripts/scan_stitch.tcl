@@ -200,16 +200,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set out_net [$port getNet]
     if {$out_net ne "NULL"} {
-        set others 0
         foreach iterm [$out_net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
                 odb::dbInst_destroy [$iterm getInst]
-            } else {
-                incr others
             }
         }
-        if {$others || [llength [$out_net getITerms]]} {
+        if {[llength [$out_net getITerms]]} {
             $port disconnect
             set out_net "NULL"
         }
