@@ -39,3 +39,21 @@ the placed partition). The worst paths are plane 3's reset fan-out to its
 drop counter, 39 levels deep, and the status registers to the west
 ``stat_data`` pins; they have not yet been read in detail, and the top
 has not gone on to its clock tree or routing with this netlist.
+
+.. image:: scp_top_placed.png
+
+The picture (``make scp_top-picture``, shrunk to a third) shows this
+placement: the eight partitions along the south edge, their memory pairs
+above them and the plane slices' logic under the north edge.
+
+The top's early sign-off on this placed DEF (``signoff run --early``,
+4 cores, alone apart from a coverage run) passed:
+
+.. code-block:: text
+
+   PASS  sdc          46 of 46 items passed, 3106 s
+   figures: timed_endpoints=3.0071e+05 exceptions=23 excepted_endpoints=17642 max_delays_ns=7.2701
+   SIGNOFF PARTIAL scp_top (not signed off): 5 passed
+
+and its coverage check on the top bench passed alone (``signoff run
+--only coverage``: 3 of 3 items, 643 s).

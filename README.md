@@ -16,9 +16,10 @@ command cannot run on this RTL (a listed tool fault); the top is placed
 with the partition's views and is not yet routed. The table gives each
 target against its measured figure and the run that made it. The run
 records under `runs/` name the commit of their inputs; the partition's
-figures come from the commit that adds the record of its second sign-off
-run (the layout of da6018b's RTL), and the top's from a57598a to da6018b
-(top placement).
+figures come from its layout at commit 83e80ad (second sign-off run), the
+top's placed figures and the picture above from commit 32a6b18 (top
+placement with scan), and the top's clock estimate from a57598a to
+da6018b (top placement).
 
 ## Targets and results
 
@@ -30,14 +31,14 @@ run (the layout of da6018b's RTL), and the top's from a57598a to da6018b
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
 | partition cells | about 32,000 | 87,554 synthesized | [synthesis](runs/synthesis-size.rst) |
-| top cells | about 35,000 | 73,867 synthesized | [top placement](runs/top-place.rst) |
+| top cells | about 35,000 | 73,880 synthesized | [top placement with scan](runs/top-place-scan.rst) |
 | die | about 4:1 | 1,267.9 x 315.4 um (4.0:1) | [top placement](runs/top-place.rst) |
 | partition starting utilization | 60% | 60% (147.2 x 170.1 um) | [partition placement](runs/port-place.rst) |
 | channels between partitions | 12 um or less | 12 um or less (floorplan check) | [top placement](runs/top-place.rst) |
 | core clock insertion, skew, flat | 650 ps, 120 ps | 615.9 ps, 91.0 ps at SS after the top's tree and repair, with the partition's 277.3 ps inside (estimate, not routed) | [top placement](runs/top-place.rst) |
 | core clock insertion in a partition | 230 ps at SS (the partition's share) | 268.4 ps, spread 59.9 ps (missed, listed) | [partition sign-off 2](runs/port-signoff-2.rst) |
 | line clock insertion, skew | 400 ps, 60 ps | 226.6 ps, 54.3 ps in both mux positions | [partition sign-off 2](runs/port-signoff-2.rst) |
-| SLVT share | 25% of cells a level | 13.0% partition (routed), 20.2% top (placed) | [partition sign-off 2](runs/port-signoff-2.rst), [top placement](runs/top-place.rst) |
+| SLVT share | 25% of cells a level | 13.0% partition (routed), 6.5% top (placed with scan, no clock tree) | [partition sign-off 2](runs/port-signoff-2.rst), [top placement with scan](runs/top-place-scan.rst) |
 | static IR drop | 1.0% partition, 2.0% top | partition: sign-off ir check passes, fed at its M6 pin shapes; top not run | [partition sign-off 2](runs/port-signoff-2.rst) |
 
 Figures that rest on the SRAM macros' typical-only timing view are
