@@ -45,13 +45,12 @@ export PDN_TCL = $(SCP_TOP_FLOW)/pdn.tcl
 
 # Scan
 # The top's flip-flops are swapped for scan flip-flops after the floorplan
-# and stitched by location after the first global placement into sixteen
+# and stitched by location after global placement into sixteen
 # strips, west to east. Top chain k runs through chains 2j and 2j+1 of
 # partition k/2 (j = k mod 2) in the RTL and then through strip k to
 # scan_out[k]. Chain 0 also takes the reset synchronizers' segment, which
 # the RTL hangs behind partition 0's chain 1 and ends at the status reader.
 export POST_FLOORPLAN_TCL = $(SCP_ROOT)/flow/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCP_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
 export SCAN_SEGMENT_TAILS = 0 u_status.u_reset.u_second/QN 1 u_port0/scan_out[3] \

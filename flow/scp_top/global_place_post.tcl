@@ -11,3 +11,8 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     if {[string match *_status [$region getName]]} { odb::dbRegion_destroy $region }
 }
+
+# Stitch the scan chains by location
+# The top's pins are placed with the floorplan, so the flow skips the
+# placement without pins, and the chains are stitched after this one.
+source [file join [file dirname [info script]] .. scripts scan_stitch.tcl]

@@ -49,6 +49,10 @@ set flops {}
 foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} { lappend flops $inst }
 }
+set unplaced [llength [lsearch -all -not -exact [lmap flop $flops { $flop isPlaced }] 1]]
+if {$unplaced} {
+    error "scan_stitch: $unplaced scan flip-flops are not placed, so they cannot be stitched by location"
+}
 set next_of [dict create]
 set previous_of [dict create]
 foreach flop $flops {

@@ -17,6 +17,7 @@ foreach inst [$block getInsts] {
         error "scan_swap: no scan twin for [[$inst getMaster] getName] at [$inst getName]"
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -30,6 +31,9 @@ foreach inst [$block getInsts] {
         [$scan_flop findITerm $pin] connect $net
     }
     [$scan_flop findITerm SE] connect $scan_enable
+
+    # Keep the flip-flop in the region that the floorplan gave it
+    if {$group ne "NULL"} { $group addInst $scan_flop }
     incr swapped
 }
 
