@@ -10,8 +10,8 @@ TOP_MEMORY_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 PORT_CLOCKS := core_clk line_a_clk line_b_clk
 TOP_CLOCKS := core_clk scan_clk $(foreach p,0 1 2 3 4 5 6 7,line_a_clk_$(p) line_b_clk_$(p))
 
-checks: scp_port-equivalence scp_top-equivalence check-reset check-scan-port
-check-bad-inputs: scp_port-equivalence-bad check-reset-bad check-scan-port-bad
+checks: scp_port-equivalence scp_top-equivalence check-reset check-scan-port check-scan-top
+check-bad-inputs: scp_port-equivalence-bad check-reset-bad check-scan-port-bad check-scan-top-bad
 .PHONY: checks check-bad-inputs
 
 # Copy the RTL and apply a patch that breaks it
@@ -109,26 +109,30 @@ $(SCAN)/scp_port_placed.v: $(PORT)/stamps/place
 	@$(call write_layout_netlist,$(PORT_ORFS_RESULTS)/3_place.odb,$@,$(SCAN)/netlist.log) || { tail -20 $(SCAN)/netlist.log; exit 1; }
 	@grep -h "^layout_netlist:" $(SCAN)/netlist.log
 
-# scan_run(netlist, output folder)
+# Stop a simulation that runs this long (s), which then fails
+SCAN_TIME_LIMIT ?= 3600
+
+# scan_run(level, netlist, output folder, more trace options, sources ahead of the netlist)
 define scan_run
-	@mkdir -p $(2)
+	@mkdir -p $(3)
 	@start=$$(date +%s); status=0; \
-	  python3 scripts/scan_chains.py $(1) --top scp_port --liberty $(SLOW_LIBS) --hold scan_en=1 test_mode=1 \
-	    --list $(2)/chains.tsv --plusargs $(2)/chains.args > $(2)/chains.log 2>&1 || status=$$?; \
-	  cat $(2)/chains.log; \
+	  python3 scripts/scan_chains.py $(2) --top $(1) --liberty $(SLOW_LIBS) $(4) --hold scan_en=1 test_mode=1 \
+	    --list $(3)/chains.tsv --plusargs $(3)/chains.args > $(3)/chains.log 2>&1 || status=$$?; \
+	  cat $(3)/chains.log; \
 	  if [ $$status -eq 0 ]; then \
-	    printf '%s\n' $(SCAN)/cells.v $(1) tests/scan/scp_port_scan_tb.sv > $(2)/scan.f; \
-	    echo "scan: shift simulation, log in $(2)/scan.log"; \
-	    $(call simulate_gates,$(2)/scan.f,scp_port_scan_tb,$(2)/scan.log,$(2)/chains.args) || status=$$?; \
-	    grep -q "^scan: scp_port PASS" $(2)/scan.log || [ $$status -ne 0 ] || status=1; \
-	    grep -h "^scan:\|ERROR" $(2)/scan.log | grep -v "cycles shifted" | head -24; \
+	    printf '%s\n' $(SCAN)/cells.v $(5) $(2) tests/scan/$(1)_scan_tb.sv > $(3)/scan.f; \
+	    echo "scan: shift simulation, log in $(3)/scan.log"; \
+	    timeout $(SCAN_TIME_LIMIT) bash -c '$(call simulate_gates,$(3)/scan.f,$(1)_scan_tb,$(3)/scan.log,$(3)/chains.args)' || status=$$?; \
+	    [ $$status -ne 124 ] || echo "scan: $(1) FAIL, the simulation ran past $(SCAN_TIME_LIMIT) s"; \
+	    grep -q "^scan: $(1) PASS" $(3)/scan.log || [ $$status -ne 0 ] || status=1; \
+	    grep -h "^scan:\|ERROR" $(3)/scan.log | grep -v "cycles shifted\|expects" | head -60; \
 	  fi; \
-	  echo $$status > $(2)/status; \
-	  echo "scan: scp_port exit $$status after $$(( $$(date +%s) - start )) s"
+	  echo $$status > $(3)/status; \
+	  echo "scan: $(1) exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
 check-scan-port: $(SCAN)/scp_port_placed.v $(SCAN)/cells.v
-	$(call scan_run,$(SCAN)/scp_port_placed.v,$(SCAN))
+	$(call scan_run,scp_port,$(SCAN)/scp_port_placed.v,$(SCAN))
 	@exit $$(cat $(SCAN)/status)
 
 # Cut one chain link, which the trace must find, and stop one register's
@@ -136,9 +140,9 @@ check-scan-port: $(SCAN)/scp_port_placed.v $(SCAN)/cells.v
 check-scan-port-bad: $(SCAN)/scp_port_placed.v $(SCAN)/cells.v
 	@mkdir -p $(CHECKS)/bad/scan
 	@python3 tests/cases/faults/cut_scan_link.py $(SCAN)/scp_port_placed.v $(CHECKS)/bad/scan/cut_link.v --pin SI
-	$(call scan_run,$(CHECKS)/bad/scan/cut_link.v,$(CHECKS)/bad/scan/link)
+	$(call scan_run,scp_port,$(CHECKS)/bad/scan/cut_link.v,$(CHECKS)/bad/scan/link)
 	@python3 tests/cases/faults/cut_scan_link.py $(SCAN)/scp_port_placed.v $(CHECKS)/bad/scan/stopped_clock.v --pin CLK
-	$(call scan_run,$(CHECKS)/bad/scan/stopped_clock.v,$(CHECKS)/bad/scan/clock)
+	$(call scan_run,scp_port,$(CHECKS)/bad/scan/stopped_clock.v,$(CHECKS)/bad/scan/clock)
 	@if [ $$(cat $(CHECKS)/bad/scan/link/status) -ne 0 ] && grep -q "FAIL" $(CHECKS)/bad/scan/link/chains.log; then \
 	  echo "bad input: check-scan-port failed on the cut link as it should"; \
 	else echo "bad input: check-scan-port did not find the cut link"; exit 1; fi
@@ -147,6 +151,55 @@ check-scan-port-bad: $(SCAN)/scp_port_placed.v $(SCAN)/cells.v
 	else echo "bad input: check-scan-port did not find the stopped clock"; exit 1; fi
 
 .PHONY: check-scan-port check-scan-port-bad
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation of the placed top
+# The top's netlist holds the partitions as instances. Their chains are
+# traced once in the partition's final netlist, which the simulation also
+# runs in all eight places, and the memories run on their model. The
+# top's own flip-flops must also stand in each chain as the stitch listed
+# them. TOP_SCAN_DB, TOP_SCAN_LISTING and TOP_SCAN_PORT can name copies
+# of the inputs, to check a layout while the top is being rebuilt.
+
+TOP_SCAN := $(CHECKS)/scp_top/scan
+TOP_SCAN_DB ?= $(TOP_ORFS_RESULTS)/3_place.odb
+TOP_SCAN_LISTING ?= $(TOP_ORFS_RESULTS)/scan_chains.tsv
+TOP_SCAN_PORT ?= $(PORT)/scp_port_final.v
+TOP_SCAN_OPTIONS = $(TOP_MEMORY_LIB) --block scp_port=$(TOP_SCAN_PORT) --stitch-list $(TOP_SCAN_LISTING)
+TOP_SCAN_SOURCES = rtl/macros/fakeregfile_128x64.sv $(TOP_SCAN_PORT)
+
+$(TOP_SCAN)/scp_top_placed.v: $(TOP)/stamps/place $(TOP_SCAN_DB)
+	@mkdir -p $(@D)
+	@echo "scan: netlist of $(TOP_SCAN_DB)"
+	@$(call write_layout_netlist,$(TOP_SCAN_DB),$@,$(TOP_SCAN)/netlist.log) || { tail -20 $(TOP_SCAN)/netlist.log; exit 1; }
+	@grep -h "^layout_netlist:" $(TOP_SCAN)/netlist.log
+
+check-scan-top: $(TOP_SCAN)/scp_top_placed.v $(PORT)/scp_port_final.def $(TOP_SCAN_PORT) $(TOP_SCAN_LISTING) $(SCAN)/cells.v
+	$(call scan_run,scp_top,$(TOP_SCAN)/scp_top_placed.v,$(TOP_SCAN),$(TOP_SCAN_OPTIONS),$(TOP_SCAN_SOURCES))
+	@exit $$(cat $(TOP_SCAN)/status)
+
+# Cut one link of a top chain and one inside a partition, which the trace
+# must find, and stop one top register's clock, which only the simulation
+# can find
+check-scan-top-bad: $(TOP_SCAN)/scp_top_placed.v $(PORT)/scp_port_final.def $(TOP_SCAN_PORT) $(TOP_SCAN_LISTING) $(SCAN)/cells.v
+	@mkdir -p $(CHECKS)/bad/scan_top
+	@python3 tests/cases/faults/cut_scan_link.py $(TOP_SCAN)/scp_top_placed.v $(CHECKS)/bad/scan_top/cut_link.v --pin SI
+	$(call scan_run,scp_top,$(CHECKS)/bad/scan_top/cut_link.v,$(CHECKS)/bad/scan_top/link,$(TOP_SCAN_OPTIONS),$(TOP_SCAN_SOURCES))
+	@python3 tests/cases/faults/cut_scan_link.py $(TOP_SCAN_PORT) $(CHECKS)/bad/scan_top/port_cut_link.v --pin SI
+	$(call scan_run,scp_top,$(TOP_SCAN)/scp_top_placed.v,$(CHECKS)/bad/scan_top/port_link,$(subst $(TOP_SCAN_PORT),$(CHECKS)/bad/scan_top/port_cut_link.v,$(TOP_SCAN_OPTIONS)),)
+	@python3 tests/cases/faults/cut_scan_link.py $(TOP_SCAN)/scp_top_placed.v $(CHECKS)/bad/scan_top/stopped_clock.v --pin CLK
+	$(call scan_run,scp_top,$(CHECKS)/bad/scan_top/stopped_clock.v,$(CHECKS)/bad/scan_top/clock,$(TOP_SCAN_OPTIONS),$(TOP_SCAN_SOURCES))
+	@if [ $$(cat $(CHECKS)/bad/scan_top/link/status) -ne 0 ] && grep -q "chain .* FAIL" $(CHECKS)/bad/scan_top/link/chains.log; then \
+	  echo "bad input: check-scan-top failed on the cut link as it should"; \
+	else echo "bad input: check-scan-top did not find the cut link"; exit 1; fi
+	@if [ $$(cat $(CHECKS)/bad/scan_top/port_link/status) -ne 0 ] && grep -q "chain .* FAIL: inside u_port" $(CHECKS)/bad/scan_top/port_link/chains.log; then \
+	  echo "bad input: check-scan-top failed on the cut link inside a partition as it should"; \
+	else echo "bad input: check-scan-top did not find the cut link inside a partition"; exit 1; fi
+	@if [ $$(cat $(CHECKS)/bad/scan_top/clock/status) -ne 0 ] && grep -q "^ERROR.*scan: chain" $(CHECKS)/bad/scan_top/clock/scan.log; then \
+	  echo "bad input: check-scan-top failed on the stopped clock as it should"; \
+	else echo "bad input: check-scan-top did not find the stopped clock"; exit 1; fi
+
+.PHONY: check-scan-top check-scan-top-bad
 
 # ---------------------------------------------------------------------------
 # Equivalence of the routed partition's netlist to its RTL

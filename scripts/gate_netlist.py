@@ -86,6 +86,15 @@ class Netlist:
             return f"{name_of(tokens[0])}[{tokens[2]}]"
         raise ValueError(f"unsupported connection: {' '.join(tokens)}")
 
+    def _split(self, tokens):
+        parts = [[]]
+        for token in tokens:
+            if token == ",":
+                parts.append([])
+            else:
+                parts[-1].append(token)
+        return parts
+
     def _instance(self, tokens):
         master = tokens[0]
         name = name_of(tokens[1])
@@ -104,7 +113,14 @@ class Netlist:
                         if depth == 0:
                             break
                     end += 1
-                pins[pin] = self._net(tokens[index + 3:end])
+                connection = tokens[index + 3:end]
+                if connection and connection[0] == "{":
+                    # Split a bus pin into bits, the highest first
+                    parts = self._split(connection[1:-1])
+                    for bit, part in enumerate(parts):
+                        pins[f"{pin}[{len(parts) - 1 - bit}]"] = self._net(part)
+                else:
+                    pins[pin] = self._net(connection)
                 index = end + 1
             else:
                 index += 1
@@ -211,6 +227,9 @@ class Cell:
         self.flop = None
         self.latch = False
 
+    def direction(self, pin):
+        return self.directions.get(pin, self.directions.get(pin.split("[")[0]))
+
 
 def read_liberty(paths, wanted=None):
     """Cells by name, with pin directions, output functions and flip-flop groups."""
@@ -232,9 +251,9 @@ def read_liberty(paths, wanted=None):
 def _read_cell(name, body):
     cell = Cell(name)
     pin_start = re.compile(r"^\s*pin\s*\(\s*\"?([^\s\")]+)\"?\s*\)", re.M)
-    group_start = re.compile(r"^\s*(ff|latch|statetable|bus|bundle|test_cell)\s*\(", re.M)
+    group_start = re.compile(r"^\s*(ff|latch|statetable|bus|bundle|test_cell)\s*\(\s*\"?(\w*)", re.M)
     marks = sorted([(m.start(), "pin", m.group(1)) for m in pin_start.finditer(body)] +
-                   [(m.start(), m.group(1), None) for m in group_start.finditer(body)])
+                   [(m.start(), m.group(1), m.group(2)) for m in group_start.finditer(body)])
     for number, (start, kind, pin) in enumerate(marks):
         end = marks[number + 1][0] if number + 1 < len(marks) else len(body)
         chunk = body[start:end]
@@ -245,6 +264,11 @@ def _read_cell(name, body):
             function = re.search(r"(?<![\w])function\s*:\s*\"([^\"]*)\"", chunk)
             if function:
                 cell.functions[pin] = Expression(function.group(1))
+        elif kind == "bus":
+            # A bus gives the direction of all its bits
+            direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", chunk)
+            if direction:
+                cell.directions[pin] = direction.group(1)
         elif kind == "ff":
             names = re.match(r"\s*ff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?", chunk)
             attributes = {}
