@@ -19,3 +19,7 @@ simulate_gates = SIM_THREADS=$(THREADS) tools/simulate $(1) $(2) 1 -nospecify $$
 # Netlist of a saved layout
 # write_layout_netlist(database, netlist, log)
 write_layout_netlist = NETLIST_DB=$(1) NETLIST_OUT=$(2) $(run_router) tools/layout_netlist.tcl > $(3) 2>&1
+
+# Flat timing of the top with the partition's netlist in each instance
+# flat_timing(log)
+flat_timing = $(run_router) flow/scripts/flat_timing.tcl > $(1) 2>&1
