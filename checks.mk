@@ -215,3 +215,89 @@ scp_port-equivalence-routed: $(CHECKS)/scp_port/scp_port_routed.v $(PORT)/synth/
 	@$(call equivalence,$(CHECKS)/scp_port/equivalence_routed,scp_port,rtl/scp_port.f,$<,$(PORT)/synth/stages,$(SLOW_LIBS),,$(PORT_CLOCKS))
 
 .PHONY: scp_port-equivalence-routed
+
+# ---------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# The top's routed netlist is linked with the partition's routed netlist in
+# each of its instances, with the wires that each level's routed report
+# extracted, and timed in every mode at SS and FF, one session each. The
+# partitions' own exceptions come from scp_top_flat.sdc.
+
+FLAT := $(CHECKS)/flat
+FLAT_MODES := 200g 100g shift
+FLAT_RUNS := $(foreach corner,slow fast,$(foreach mode,$(FLAT_MODES),$(FLAT)/$(corner)/$(mode)))
+FLAT_INPUTS := $(TOP)/scp_top_final.v $(TOP)/reports/routed.spef $(PORT)/scp_port_final.v $(PORT)/reports/routed.spef
+FLAT_LIBS_slow = $(SLOW_LIBS) $(TOP_MEMORY_LIB)
+FLAT_LIBS_fast = $(FAST_LIBS) $(TOP_MEMORY_LIB)
+
+# flat_session(corner, mode, output folder, top SPEF, partition SPEF)
+flat_session = mkdir -p $(3) && echo "flat timing: mode $(2) at $(1), log in $(3)/session.log" && \
+  FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(3) FLAT_LIBS='$(FLAT_LIBS_$(1))' \
+  FLAT_SDC='constraints/scp_top/scp_top_$(2).sdc constraints/scp_top/scp_top_flat.sdc' \
+  FLAT_TOP=scp_top FLAT_PARTITION=scp_port FLAT_MEMORY=fakeregfile_128x64 \
+  FLAT_TOP_NETLIST=$(TOP)/scp_top_final.v FLAT_PORT_NETLIST=$(PORT)/scp_port_final.v \
+  FLAT_TOP_SPEF=$(4) FLAT_PORT_SPEF=$(5) $(call flat_timing,$(3)/session.log)
+
+$(addsuffix /timing.tsv,$(FLAT_RUNS)): $(FLAT)/%/timing.tsv: $(TOP)/scp_top_final.def $(TOP)/reports/routed.txt \
+  $(PORT)/scp_port_final.def $(PORT)/reports/routed.txt flow/scripts/flat_timing.tcl $(TOP_MODE_SDC) constraints/scp_top/scp_top_flat.sdc
+	@rm -f $@
+	@$(call flat_session,$(firstword $(subst /, ,$*)),$(lastword $(subst /, ,$*)),$(@D),$(TOP)/reports/routed.spef,$(PORT)/reports/routed.spef) \
+	  || { grep -h "FAIL\|ERROR\|Error" $(@D)/session.log | head -10; exit 1; }
+	@grep -h "^flat_timing:" $(@D)/session.log | tail -4
+
+check-flat-timing: $(addsuffix /timing.tsv,$(FLAT_RUNS))
+	@python3 scripts/check_flat_timing.py $(FLAT_RUNS) --report $(FLAT)/timing.txt $(addprefix --input ,$(FLAT_INPUTS))
+
+# Judge the clock trees on the same sessions
+check-clocks: $(addsuffix /timing.tsv,$(filter-out %/shift,$(FLAT_RUNS)))
+	@python3 scripts/check_clocks.py $(FLAT) --report $(FLAT)/clocks.txt $(addprefix --input ,$(FLAT_INPUTS))
+
+# Time the shift mode with the partition's SPEF missing
+check-flat-timing-bad: $(TOP)/scp_top_final.def $(TOP)/reports/routed.txt $(PORT)/scp_port_final.def
+	@rm -rf $(CHECKS)/bad/flat
+	@echo "bad input: partition SPEF $(CHECKS)/bad/flat/missing.spef does not exist"
+	@status=0; $(call flat_session,slow,shift,$(CHECKS)/bad/flat/slow/shift,$(TOP)/reports/routed.spef,$(CHECKS)/bad/flat/missing.spef) || status=$$?; \
+	  grep -h "^flat_timing:" $(CHECKS)/bad/flat/slow/shift/session.log; \
+	  judged=0; python3 scripts/check_flat_timing.py $(CHECKS)/bad/flat/slow/shift --report $(CHECKS)/bad/flat/timing.txt || judged=$$?; \
+	  if [ $$status -ne 0 ] && [ $$judged -ne 0 ] && grep -q "missing input .*missing.spef" $(CHECKS)/bad/flat/slow/shift/session.log; then \
+	    echo "bad input: check-flat-timing failed on the missing SPEF as it should"; \
+	  else echo "bad input: check-flat-timing gave exit $$status and $$judged without the partition's SPEF"; exit 1; fi
+
+# Judge the same sessions against a core_clk skew limit of 20 ps
+check-clocks-bad: $(addsuffix /timing.tsv,$(filter-out %/shift,$(FLAT_RUNS)))
+	@mkdir -p $(CHECKS)/bad
+	@echo "bad input: core_clk skew limit tightened to 20 ps"
+	@status=0; python3 scripts/check_clocks.py $(FLAT) --report $(CHECKS)/bad/clocks.txt --core-skew-ps 20 > $(CHECKS)/bad/clocks.log || status=$$?; \
+	  grep "^MISS\|^FAIL\|^clocks:" $(CHECKS)/bad/clocks.log; \
+	  if [ $$status -ne 0 ] && grep -q "^MISS  core_clk skew" $(CHECKS)/bad/clocks.log; then \
+	    echo "bad input: check-clocks failed on the tightened skew limit as it should"; \
+	  else echo "bad input: check-clocks gave exit $$status on a 20 ps skew limit"; exit 1; fi
+
+.PHONY: check-flat-timing check-clocks check-flat-timing-bad check-clocks-bad
+
+# ---------------------------------------------------------------------------
+# SLVT share of each level's routed netlist
+# Every standard cell counts, the clock network's included. The partitions
+# and memories at the top are blocks, not cells.
+
+SLVT_MACROS := --macro scp_port --macro fakeregfile_128x64
+
+check-slvt: $(PORT)/scp_port_final.def $(TOP)/scp_top_final.def
+	@python3 scripts/check_slvt.py --report $(CHECKS)/slvt/slvt.txt $(SLVT_MACROS) \
+	  scp_port=$(PORT)/scp_port_final.v scp_top=$(TOP)/scp_top_final.v
+
+# Turn every LVT and RVT cell of a copy of the partition's netlist into SLVT
+check-slvt-bad: $(PORT)/scp_port_final.def $(TOP)/scp_top_final.def
+	@mkdir -p $(CHECKS)/bad/slvt
+	@sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(L|R) /\1SL /' $(PORT)/scp_port_final.v > $(CHECKS)/bad/slvt/scp_port_final.v
+	@echo "bad input: $(CHECKS)/bad/slvt/scp_port_final.v with its LVT and RVT cells renamed to SLVT"
+	@status=0; python3 scripts/check_slvt.py --report $(CHECKS)/bad/slvt/slvt.txt $(SLVT_MACROS) \
+	  scp_port=$(CHECKS)/bad/slvt/scp_port_final.v scp_top=$(TOP)/scp_top_final.v || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^scp_port .*MISS" $(CHECKS)/bad/slvt/slvt.txt; then \
+	    echo "bad input: check-slvt failed on the renamed partition as it should"; \
+	  else echo "bad input: check-slvt gave exit $$status on the renamed partition"; exit 1; fi
+
+.PHONY: check-slvt check-slvt-bad
+
+checks: check-flat-timing check-clocks check-slvt
+check-bad-inputs: check-flat-timing-bad check-clocks-bad check-slvt-bad
