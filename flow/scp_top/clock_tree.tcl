@@ -202,6 +202,14 @@ foreach name $tree_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
 
+# Keep repairs off the trunk
+# The repairs after global routing took the trunk for long signal wires
+# and put dozens of slew and wire buffers into it, which brought the insertion at
+# the plane slices' registers from about 550 ps to 2,280 ps.
+foreach name $tree_nets {
+    set_dont_touch [get_nets $name]
+}
+
 # Keep the trunk on the upper layers where the router takes a rule for it
 if {[info exists ::env(TOP_TRUNK_ROUTING)] && $::env(TOP_TRUNK_ROUTING) ne ""} {
     foreach name $tree_nets {
@@ -212,7 +220,10 @@ if {[info exists ::env(TOP_TRUNK_ROUTING)] && $::env(TOP_TRUNK_ROUTING) ne ""} {
 # Legalize and fix the trunk cells
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match clock_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+    if {[string match clock_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
 }
 
 # Move the clock gates to SLVT, as the tree buffers

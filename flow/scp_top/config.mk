@@ -26,6 +26,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_128x64.lib $(SCP_PORT_VIEWS)/scp_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_128x64.lib $(SCP_PORT_VIEWS)/scp_port_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(SCP_ROOT)/build/scp_port/scp_port_final.gds
 
 # Floorplan
 # Eight partitions of 147.1 to 147.3 um with seven channels of 12 um need

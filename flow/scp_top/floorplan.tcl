@@ -9,8 +9,6 @@ set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set core [$block getCoreArea]
 set row_height 0.27
-set site_width 0.054
-proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
 
 # Find the partitions by their framer ports
 set partitions [dict create]
@@ -37,10 +35,32 @@ if {$channel > 12.0} { set channel 12.0 }
 if {$channel < 4.0} {
     error "floorplan: partitions of [format %.2f $partition_width] um leave channels of [format %.2f $channel] um"
 }
-# Round the pitch down to whole sites, so that no channel grows past the limit.
-set pitch [expr {floor(($partition_width + $channel) / $site_width + 1e-6) * $site_width}]
+# Put the partitions on the grid of the top's vertical tracks
+# A partition's edge pins sit on its own M3 and M5 tracks, so its origin
+# must fall on both of the top's. The pitch is rounded down to that grid,
+# so that no channel grows past the limit.
+proc track_grid {layer_name} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    lassign [$grid getGridPatternX 0] origin count step
+    return [list $origin $step]
+}
+proc track_grid_y {layer_name} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    lassign [$grid getGridPatternY 0] origin count step
+    return [list $origin $step]
+}
+proc lcm {a b} {
+    set x $a
+    set y $b
+    while {$y} { lassign [list $y [expr {$x % $y}]] x y }
+    return [expr {$a / $x * $b}]
+}
+set pin_grid [um [lcm [lindex [track_grid M3] 1] [lindex [track_grid M5] 1]]]
+set pitch [expr {floor(($partition_width + $channel) / $pin_grid + 1e-6) * $pin_grid}]
 set channel [expr {$pitch - $partition_width}]
-set row_start [snap [expr {($die_width - 8 * $partition_width - 7 * $channel) / 2}] $site_width]
+set row_start [expr {floor(($die_width - 8 * $partition_width - 7 * $channel) / 2 / $pin_grid) * $pin_grid}]
 set partition_x {}
 for {set p 0} {$p < 8} {incr p} {
     set x [expr {$row_start + $p * $pitch}]
@@ -48,7 +68,7 @@ for {set p 0} {$p < 8} {incr p} {
     place_macro -macro_name [[dict get $partitions $p] getName] -location [list $x $south_margin] -orientation R0 -exact
 }
 set partition_top [expr {$south_margin + $partition_height}]
-puts "floorplan: channels [format %.3f $channel] um, partition row [format %.2f $row_start] to [format %.2f [expr {$die_width - $row_start}]] um"
+puts "floorplan: channels [format %.3f $channel] um, partition row [format %.3f $row_start] to [format %.3f [expr {$row_start + 8 * $partition_width + 7 * $channel}]] um"
 
 # Trace a macro pin back to the partition pin that drives or reads it
 # Synthesis may leave buffers on these nets, so walk through single-input
@@ -112,10 +132,50 @@ set macro_master [[lindex [dict values [dict get $memories 0 stg]] 0] getMaster]
 set macro_width [um [$macro_master getWidth]]
 set macro_height [um [$macro_master getHeight]]
 set pair_channel 15.0
+
+# Put the memory pins where the router reaches them cleanly
+# The pins are 24 nm squares on M4, 24 nm from the end of a supply rail.
+# Where an M5 or M3 track crossed a pin's outer half, the router ended its
+# M4 wire past the pin, into the gap to that rail, and broke its spacing
+# (330 to 500 violations a macro in the first routes); pins between M5
+# tracks got no access point at all. The macros that routed clean had the
+# nearest inward M5 track 8 nm from the pin's centre and the nearest
+# inward M3 track 11 to 17 nm from it, so every macro is moved, by less
+# than the 144 nm period of the two grids, to such a place.
+set macro_pin [[$macro_master findMTerm {wdata_in[0]}] getBBox]
+set macro_pin_x [um [expr {([$macro_pin xMin] + [$macro_pin xMax]) / 2}]]
+lassign [track_grid M5] ::m5_origin ::m5_step
+lassign [track_grid M3] ::m3_origin ::m3_step
+proc pin_clear_of_rails {x pin_offset inward} {
+    global m5_origin m5_step m3_origin m3_step
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin [expr {round(($x + $pin_offset) * $dbu)}]
+    set period [lcm $m5_step $m3_step]
+    set best ""
+    for {set shift [expr {-$period / 2}]} {$shift < $period / 2} {incr shift} {
+        set m5_inward [expr {(($m5_origin - $pin - $shift) * $inward) % $m5_step}]
+        set m3_inward [expr {(($m3_origin - $pin - $shift) * $inward) % $m3_step}]
+        if {$m5_inward != 8 || $m3_inward < 11 || $m3_inward > 17} continue
+        if {$best eq "" || abs($shift) < abs($best)} { set best $shift }
+    }
+    if {$best eq ""} { error "floorplan: no memory position near $x um keeps its pins clear of the rails" }
+    return [expr {$x + [um $best]}]
+}
 set trunk_channel 4.05
 set row_gap 2.16
-set macro_bottom [snap [expr {$partition_top + $trunk_channel}] $row_height]
-set macro_rows [list $macro_bottom [snap [expr {$macro_bottom + $macro_height + $row_gap}] $row_height]]
+
+# Put the memory pins on M4 tracks
+set macro_pin_y [um [expr {([$macro_pin yMin] + [$macro_pin yMax]) / 2}]]
+lassign [track_grid_y M4] ::m4_origin ::m4_step
+proc pin_on_track {y pin_offset} {
+    global m4_origin m4_step
+    set pin [expr {round(($y + $pin_offset) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set shift [expr {($m4_origin - $pin) % $m4_step}]
+    if {$shift > $m4_step / 2} { set shift [expr {$shift - $m4_step}] }
+    return [expr {$y + [um $shift]}]
+}
+set macro_bottom [pin_on_track [expr {$partition_top + $trunk_channel}] $macro_pin_y]
+set macro_rows [list $macro_bottom [pin_on_track [expr {$macro_bottom + $macro_height + $row_gap}] $macro_pin_y]]
 set macro_top [expr {[lindex $macro_rows 1] + $macro_height}]
 set pair_edges {}
 dict for {p inst} $partitions {
@@ -128,8 +188,8 @@ dict for {p inst} $partitions {
             set y [lindex $macro_rows $row]
             set west [dict get $memories $p $kind [expr {2 * $row}]]
             set east [dict get $memories $p $kind [expr {2 * $row + 1}]]
-            set west_x [snap [expr {$centre - $pair_channel / 2 - $macro_width}] $site_width]
-            set east_x [snap [expr {$centre + $pair_channel / 2}] $site_width]
+            set west_x [pin_clear_of_rails [expr {$centre - $pair_channel / 2 - $macro_width}] [expr {$macro_width - $macro_pin_x}] -1]
+            set east_x [pin_clear_of_rails [expr {$centre + $pair_channel / 2}] $macro_pin_x 1]
             place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation MY -exact
             place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
         }

@@ -16,6 +16,8 @@ TOP_MEMORY_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 TOP_PORT_VIEWS ?= $(BUILD)/scp_port/views
 TOP_PORT_FILES := $(addprefix $(TOP_PORT_VIEWS)/,scp_port.lef scp_port_slow.lib scp_port_fast.lib)
 TOP_SLOW_LIBS = $(SLOW_LIBS) $(TOP_MEMORY_LIB) $(abspath $(TOP_PORT_VIEWS))/scp_port_slow.lib
+TOP_FAST_LIBS = $(FAST_LIBS) $(TOP_MEMORY_LIB) $(abspath $(TOP_PORT_VIEWS))/scp_port_fast.lib
+TOP_PORT_GDS := $(BUILD)/scp_port/scp_port_final.gds
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
   WORK_HOME=$(CURDIR)/$(TOP)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
@@ -38,6 +40,18 @@ $(TOP)/keys/report: $(TOP)/keys/place FORCE
 
 $(TOP)/keys/clock: $(TOP)/keys/cts FORCE
 	$(call update_key,$@,$< flow/scp_top/clock_report.tcl $(TOP_PORT_VIEWS)/scp_port_typical.lib,$(TOP_PORT_INSERTION))
+
+$(TOP)/keys/route: $(TOP)/keys/cts FORCE
+	$(call update_key,$@,$<,)
+
+$(TOP)/keys/final: $(TOP)/keys/route FORCE
+	$(call update_key,$@,$< $(TOP_PORT_GDS),)
+
+$(TOP)/keys/routed_report: $(TOP)/keys/final FORCE
+	$(call update_key,$@,$< $(TOP_MODE_SDC) flow/scripts/placed_report.tcl,$(TOP_SLOW_LIBS) $(TOP_FAST_LIBS))
+
+$(TOP)/keys/routed_picture: $(TOP)/keys/final FORCE
+	$(call update_key,$@,$< flow/scp_top/picture.tcl,)
 
 $(TOP)/keys/early: $(TOP)/keys/report FORCE
 	$(call update_key,$@,$< signoff/scp_top.toml signoff/scp_top.limits.toml designs/scp_top.json,)
@@ -68,6 +82,48 @@ $(TOP)/stamps/place: $(TOP)/keys/place $(TOP)/stamps/floorplan
 $(TOP)/stamps/cts: $(TOP)/keys/cts $(TOP)/stamps/place
 	$(TOP_ORFS) do-cts
 	@touch $@
+
+# Route globally, then in detail, and fill the rows
+$(TOP)/stamps/route: $(TOP)/keys/route $(TOP)/stamps/cts
+	@echo "routing: scp_top"
+	@$(TOP_ORFS) do-route > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
+	@grep -h "overflow\|Total wire length\|Number of violations" $(TOP)/route.log | tail -6
+	@touch $@
+
+# Write the final database, DEF and netlist, and merge the GDS with the partition's
+$(TOP)/scp_top_final.def: $(TOP)/keys/final $(TOP)/stamps/route $(TOP_PORT_GDS)
+	@echo "final: scp_top DEF, netlist and GDS"
+	@$(TOP_ORFS) do-finish do-gds > $(TOP)/final.log 2>&1 || { tail -30 $(TOP)/final.log; exit 1; }
+	@cp $(TOP_ORFS_RESULTS)/6_final.gds $(TOP)/scp_top_final.gds
+	@cp $(TOP_ORFS_RESULTS)/6_final.v $(TOP)/scp_top_final.v
+	@cp $(TOP_ORFS_RESULTS)/6_final.def $@
+	@ls -l $(TOP)/scp_top_final.*
+
+# Report routed timing with extracted wires, in detail at SS with the mux
+# live, and by path group in every mode at both corners
+$(TOP)/reports/routed.txt: $(TOP)/keys/routed_report $(TOP)/scp_top_final.def
+	@echo "report: routed timing of scp_top at SS and FF, in every mode"
+	@mkdir -p $(@D)
+	@REPORT_DB=$(TOP_ORFS_RESULTS)/6_final.odb REPORT_FILE=$@ REPORT_PARASITICS=extracted REPORT_DETAIL=1 \
+	  REPORT_SDC=$(TOP_SDC) REPORT_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(run_router) flow/scripts/placed_report.tcl > $(TOP)/reports/routed.log 2>&1
+	@for corner in slow fast; do \
+	  for mode in 200g 100g shift; do \
+	    REPORT_DB=$(TOP_ORFS_RESULTS)/6_final.odb REPORT_FILE=$(TOP)/reports/routed_$${corner}_$$mode.txt \
+	      REPORT_PARASITICS=extracted REPORT_SPEF=$(TOP)/reports/routed.spef \
+	      REPORT_SDC=constraints/scp_top/scp_top_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	      REPORT_LIBS="$$( [ $$corner = slow ] && echo '$(TOP_SLOW_LIBS)' || echo '$(TOP_FAST_LIBS)' )" \
+	      $(run_router) flow/scripts/placed_report.tcl > $(TOP)/reports/routed_$${corner}_$$mode.log 2>&1 || exit 1; \
+	  done; \
+	done
+	@cat $@
+	@for corner in slow fast; do for mode in 200g 100g shift; do \
+	  echo "$$corner, mode $$mode"; cat $(TOP)/reports/routed_$${corner}_$$mode.txt; done; done
+
+$(TOP)/scp_top_routed.png: $(TOP)/keys/routed_picture $(TOP)/scp_top_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/scp_top_final.def PICTURE_PNG=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PICTURE_LEFS='$(abspath $(TOP_PORT_VIEWS))/scp_port.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef' \
+	  openroad -no_splash -exit flow/scp_top/picture.tcl > $(TOP)/routed_picture.log 2>&1
 
 # Report placed timing at the slow corner and write the DEF
 $(TOP)/scp_top_placed.def: $(TOP)/keys/report $(TOP)/stamps/place
@@ -117,6 +173,10 @@ scp_top-cts: $(TOP)/stamps/cts
 scp_top-report: $(TOP)/scp_top_placed.def
 scp_top-picture: $(TOP)/scp_top_placed.png
 scp_top-clock: $(TOP)/reports/clock.txt
+scp_top-route: $(TOP)/stamps/route
+scp_top-final: $(TOP)/scp_top_final.def
+scp_top-routed-report: $(TOP)/reports/routed.txt
+scp_top-routed-picture: $(TOP)/scp_top_routed.png
 
 # Check the top's constraints and taps on the placed DEF
 $(TOP)/stamps/early: $(TOP)/keys/early $(TOP)/scp_top_placed.def
@@ -126,6 +186,7 @@ $(TOP)/stamps/early: $(TOP)/keys/early $(TOP)/scp_top_placed.def
 scp_top-early: $(TOP)/stamps/early
 
 scp_top-clean:
-	rm -rf $(addprefix $(TOP)/,keys stamps synth orfs reports rtl.f scp_top_placed.def scp_top_placed.png)
+	rm -rf $(addprefix $(TOP)/,keys stamps synth orfs reports rtl.f scp_top_placed.def scp_top_placed.png scp_top_final.* scp_top_routed.png)
 
 .PHONY: scp_top-synth scp_top-floorplan scp_top-place scp_top-cts scp_top-report scp_top-picture scp_top-clock scp_top-early scp_top-clean
+.PHONY: scp_top-route scp_top-final scp_top-routed-report scp_top-routed-picture
