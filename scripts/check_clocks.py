@@ -7,6 +7,8 @@ import os
 import sys
 import time
 
+from flat_sessions import input_faults
+
 COLUMNS = ["clock", "kind", "level", "pin", "early_ps", "late_ps"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 LINE_SIDES = {"200g": "line_a_clk", "100g": "line_b_clk"}
@@ -158,6 +160,9 @@ def main():
             mean = sum(fabric) / len(fabric)
             note(f"fabric registers at {name}, mode {mode}: {len(fabric)}, mean {mean:.1f}, "
                  f"{mean - min(fabric):.1f} below and {max(fabric) - mean:.1f} above it")
+
+    folders = [os.path.join(arguments.flat, corner, mode) for corner in arguments.corners for mode in LINE_SIDES]
+    faults.extend(input_faults(folders))
 
     note("")
     for fault in faults:

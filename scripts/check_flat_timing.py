@@ -6,6 +6,8 @@ import os
 import sys
 import time
 
+from flat_sessions import input_faults
+
 COLUMNS = ["mode", "corner", "group", "check", "wns_ps", "tns_ps", "failing"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 
@@ -99,6 +101,10 @@ def main():
             failed += 1
         elif renamed:
             note(f"note  {folder}: {renamed} nets renamed by the netlist writer are timed with pin loads only")
+
+    for fault in input_faults(arguments.runs):
+        note(f"FAIL  {fault}")
+        failed += 1
 
     note(f"flat timing: {'FAIL' if failed else 'PASS'}, {failed} misses or faults")
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)

@@ -18,6 +18,21 @@ foreach input $inputs {
 }
 file mkdir $out
 
+# Record the netlists and SPEF files read
+# The judges compare these lines across the sessions, so that a level
+# rebuilt between two sessions shows.
+proc input_stamps {} {
+    set lines {}
+    foreach input [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_PORT_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_PORT_SPEF)] {
+        lappend lines "[file normalize $input]\t[file mtime $input]\t[file size $input]"
+    }
+    return [join $lines \n]
+}
+set stamps [input_stamps]
+set stamp_file [open $out/inputs.txt w]
+puts $stamp_file $stamps
+close $stamp_file
+
 # Link the partition's netlist into the top
 foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
@@ -147,6 +162,10 @@ report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 >> $out/worst_hold.txt
 
 # Stop here in shift, where no functional clock runs
+if {[input_stamps] ne $stamps} {
+    puts "flat_timing: FAIL, a netlist or SPEF changed while it was timed"
+    exit 1
+}
 if {$mode eq "shift"} {
     file rename -force $out/timing.tsv.new $out/timing.tsv
     puts "flat_timing: done, $out/timing.tsv"
@@ -243,6 +262,10 @@ if {![dict size $written] || $unknown} {
 }
 puts "flat_timing: [dict size $written] register and macro clock pins written"
 
+if {[input_stamps] ne $stamps} {
+    puts "flat_timing: FAIL, a netlist or SPEF changed while it was timed"
+    exit 1
+}
 file rename -force $out/sinks.tsv.new $out/sinks.tsv
 file rename -force $out/timing.tsv.new $out/timing.tsv
 puts "flat_timing: done, $out/timing.tsv and $out/sinks.tsv"
