@@ -3,7 +3,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_cell BUFx16f_ASAP7_75t_SL
-set line_step 400.0
+
+# Repeat the trunk every 200 um
+# The routed trunk extracts at single width (about 12 ohm/um), so stages of
+# 400 um took 120 to 150 ps each at SS and left 325 ps of slew at FF at the
+# centre driver's input, over the 320 ps limit.
+set line_step 200.0
 
 # Estimate clock wires as M5 and above
 # The platform's clock wire figure is nearly three times M5's resistance,
@@ -191,10 +196,10 @@ puts "clock_tree: line of [format %.0f $length] um in $stages stages, [llength $
 
 # Route the trunk at six times the width and twice the spacing
 # The path from the corner to the farthest partition is about 1,330 um of
-# trunk whatever the tree, and its wire resistance sets the insertion. At
-# SS the partition pins saw 441 ps at double width with repeaters every
-# 210 um, and 372 ps at four times and 343 ps at six times the width with
-# repeaters every 400 um.
+# trunk whatever the tree, and its wire resistance sets the insertion. On
+# placement estimates the partition pins saw 441 ps at SS at double width
+# with repeaters every 210 um, and 343 ps at six times the width with
+# repeaters every 400 um; the routed trunk did not keep the width.
 if {[[ord::get_db_tech] findNonDefaultRule clock_trunk] eq "NULL" && [$block findNonDefaultRule clock_trunk] eq "NULL"} {
     create_ndr -name clock_trunk -width *6 -spacing *2
 }

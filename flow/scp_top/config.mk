@@ -80,5 +80,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCP_TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 
+# Routing
+# The last setup and hold misses are repaired on the routed layout with
+# extracted wires, and only the changed nets are routed again. The routed
+# layout came out 18 ps short of setup at SS, so setup repair aims 20 ps
+# past zero after a hold repair with 5 ps in hand.
+export POST_DETAIL_ROUTE_TCL = $(SCP_ROOT)/flow/scripts/route_eco.tcl
+export ECO_SDC = $(SCP_TOP_SDC)
+export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 20
+
 # Reports
 export SKIP_REPORT_METRICS = 1

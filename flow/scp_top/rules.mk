@@ -42,7 +42,7 @@ $(TOP)/keys/clock: $(TOP)/keys/cts FORCE
 	$(call update_key,$@,$< flow/scp_top/clock_report.tcl $(TOP_PORT_VIEWS)/scp_port_typical.lib,$(TOP_PORT_INSERTION))
 
 $(TOP)/keys/route: $(TOP)/keys/cts FORCE
-	$(call update_key,$@,$<,)
+	$(call update_key,$@,$< flow/scripts/route_eco.tcl,)
 
 $(TOP)/keys/final: $(TOP)/keys/route FORCE
 	$(call update_key,$@,$< $(TOP_PORT_GDS),)
@@ -148,7 +148,7 @@ $(TOP)/scp_top_placed.png: $(TOP)/keys/picture $(TOP)/scp_top_placed.def
 # Report clock insertion and skew behind the tree at each corner
 # The partition's own core_clk insertion to its earliest and latest
 # register (ps) was measured on the routed partition with extracted wires.
-TOP_PORT_INSERTION := slow 213.4 277.3 typical 168.5 217.7 fast 145.6 189.1
+TOP_PORT_INSERTION := slow 208.5 268.4 typical 163.3 212.4 fast 140.0 184.8
 TOP_CORNER_LIBS_slow = $(SLOW_LIBS)
 TOP_CORNER_LIBS_typical = $(TYPICAL_LIBS)
 TOP_CORNER_LIBS_fast = $(FAST_LIBS)
