@@ -247,3 +247,32 @@ scp_port-clean:
 ci:
 	@scripts/ci.sh
 .PHONY: ci
+
+# ---------------------------------------------------------------------------
+# Sign-off of both levels
+# Both levels are built to GDS, the sign-off command runs on each in turn,
+# and then the project's own checks run. Every step runs even after a miss,
+# and the target fails at the end unless each level gave SIGNOFF PASS and
+# each check passed.
+
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CHECKS := checks scp_port-equivalence-routed scp_top-equivalence-routed
+
+signoff: scp_port-final scp_port-views scp_port-routed-report scp_top-final scp_top-routed-report
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=""; \
+	for level in scp_port scp_top; do \
+	  echo "signoff: $$level, report in $(SIGNOFF_OUT)/$$level"; \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(THREADS) > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -3 $(SIGNOFF_OUT)/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
+
+.PHONY: signoff

@@ -214,7 +214,16 @@ $(CHECKS)/scp_port/scp_port_routed.v: $(PORT)/stamps/route
 scp_port-equivalence-routed: $(CHECKS)/scp_port/scp_port_routed.v $(PORT)/synth/scp_port.v
 	@$(call equivalence,$(CHECKS)/scp_port/equivalence_routed,scp_port,rtl/scp_port.f,$<,$(PORT)/synth/stages,$(SLOW_LIBS),,$(PORT_CLOCKS))
 
-.PHONY: scp_port-equivalence-routed
+# Compare the routed top too, with the partitions as black boxes
+$(CHECKS)/scp_top/scp_top_routed.v: $(TOP)/stamps/route
+	@mkdir -p $(@D)
+	@echo "equivalence: netlist of $(TOP_ORFS_RESULTS)/5_route.odb"
+	@$(call write_layout_netlist,$(TOP_ORFS_RESULTS)/5_route.odb,$@,$(CHECKS)/scp_top/routed_netlist.log) || { tail -20 $(CHECKS)/scp_top/routed_netlist.log; exit 1; }
+
+scp_top-equivalence-routed: $(CHECKS)/scp_top/scp_top_routed.v $(TOP)/synth/scp_top.v
+	@$(call equivalence,$(CHECKS)/scp_top/equivalence_routed,scp_top,rtl/scp_top.f,$<,$(TOP)/synth/stages,$(SLOW_LIBS) $(TOP_MEMORY_LIB),scp_port,$(TOP_CLOCKS))
+
+.PHONY: scp_port-equivalence-routed scp_top-equivalence-routed
 
 # ---------------------------------------------------------------------------
 # Flat timing across the hierarchy
