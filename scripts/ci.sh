@@ -82,6 +82,15 @@ step top_floorplan "top: floorplan targets" python3 scripts/check_floorplan.py -
 slack_step top_placed_slack build/scp_top/reports/placed.txt "top: placed setup slack at SS"
 signoff_step top_early "top: early sign-off on the placed layout" signoff/scp_top.toml \
     --early build/scp_top/scp_top_placed.def --out build/signoff-ci/top-early
+step top_route "top: clock tree, routing, ECO and the routed report" make scp_top-routed-report
+step top_router "top: no overflow and no router DRC violation" python3 scripts/check_route.py \
+    build/scp_top/orfs/logs/asap7/scp_top/base
+slack_step top_routed_slack build/scp_top/reports/routed.txt "top: routed setup slack at SS"
+step top_routed_equivalence "top: routed netlist equal to the RTL" make scp_top-equivalence-routed
+step top_scan "top: scan shift through every chain" make check-scan-top
+step flat_timing "both levels: flat timing in every mode at SS and FF" make check-flat-timing
+step clocks "both levels: flat clock insertion and skew" make check-clocks
+step slvt "both levels: SLVT share" make check-slvt
 
 echo "ci: listed misses: $listed"
 [ $failed -gt 0 ] && echo "ci: failed: ${failures[*]}"
