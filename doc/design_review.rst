@@ -103,15 +103,21 @@ First review
      - Clock-only trial at the top: 603 ps on the planned die, 829 ps on
        the die that the real partition needs (see T1), and 615.9 ps with
        91.0 ps of skew at SS after a six-times-width trunk and the top's
-       tree with repair (estimate from placement).
+       tree with repair (estimate from placement). Flat timing of the
+       routed top with the routed partitions (``make check-clocks``):
+       748.6 ps with 82.8 ps of skew at SS, missed and listed, since the
+       routed trunk extracts at single width.
    * - R11
      - A padded trunk makes the west branch drift from the east one across
        corners, beyond the port skew window.
      - medium
      - Matched H-tree from the die centre with equal segments and identical
        buffers.
-     - Clock-only trial (leaves matched within 1 ps); sign-off ``clocks``
-       at the top and the flat timing script not yet run.
+     - Clock-only trial (leaves matched within 1 ps). Flat timing of the
+       routed top (``make check-clocks``): the 6,972 fabric registers lie
+       within 18.4 ps below and 12.6 ps above their mean at SS, and
+       13.2 ps below and 10.3 ps above at FF; sign-off
+       ``clocks`` at the top not yet run.
    * - R12
      - The planned 100 x 80 um partition cannot hold the flip-flops and
        logic at 60%.

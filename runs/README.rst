@@ -99,3 +99,13 @@ commit of its inputs.
      -
      - 241,207
      - 126,811
+   * - `Top route <top-route.rst>`_
+     - top
+     - detailed route, routed ECO, GDS
+     - -3.9
+     - -16.5
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 248,154
+     - 185,685

@@ -8,38 +8,41 @@ chunks for the framer. It is built in ASAP7 with a 1.35 GHz core clock, as
 eight copies of one hardened port partition (`scp_port`) under a top level
 (`scp_top`) that holds 64 SRAM macros, four plane slices and the clock root.
 
-![Top level placed with the partition views](runs/scp_top_placed.png)
+![Top level routed](runs/scp_top_routed.png)
 
-The design is **not signed off**. The partition is routed and its whole
-sign-off run passes every check but the mutant check, which the sign-off
-command cannot run on this RTL (a listed tool fault); the top is placed
-with the partition's views and is not yet routed. The table gives each
-target against its measured figure and the run that made it. The run
-records under `runs/` name the commit of their inputs; the partition's
-figures come from its layout at commit 83e80ad (second sign-off run), the
-top's placed figures and the picture above from commit 32a6b18 (top
-placement with scan), and the top's clock estimate from a57598a to
-da6018b (top placement).
+The design is **not signed off**. Both levels are routed to GDS: the
+partition with 0 router violations and every check of its whole sign-off
+run passed but the mutant check (a listed fault of the sign-off command),
+and the top with 0 router violations, hold met at SS and FF and setup
+3.9 ps short at SS on ten fabric inputs. The top's whole sign-off run has
+not been made. The table gives each target against its measured figure
+and the run that made it. The partition's figures come from its layout at
+commit 83e80ad (second sign-off run), which the later commits rebuild
+unchanged; the top's figures, the picture above and the flat checks come
+from the layout of the commit that adds the top's route record
+([top route](runs/top-route.rst)).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | routed: WNS +11.0 ps (flow), +18.2 ps (sign-off); slack check passes in all modes and corners | [partition sign-off 2](runs/port-signoff-2.rst) |
-| core clock setup, top | as above | placed with scan, ideal clocks: WNS -413.0 ps (listed in `signoff/pending`); +28.4 ps before scan | [top placement with scan](runs/top-place-scan.rst), [top placement](runs/top-place.rst) |
-| hold | 10 ps uncertainty, SS and FF | partition routed: +25.1 ps at SS, +6.4 ps at FF (sign-off +6.4 ps) | [partition sign-off 2](runs/port-signoff-2.rst) |
+| core clock setup, top | as above | routed, extracted: WNS -3.9 ps on 10 endpoints (listed); placed: +25.0 ps | [top route](runs/top-route.rst) |
+| hold | 10 ps uncertainty, SS and FF | partition: +6.4 ps at FF (sign-off); top routed: +33.9 ps at SS, +6.5 ps at FF | [partition sign-off 2](runs/port-signoff-2.rst), [top route](runs/top-route.rst) |
+| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS core_clk setup -32.0 ps, line_a_clk -29.7 ps, asynchronous -95.4 ps; at FF core_clk hold -13.4 ps; shift hold -565.1 ps on the functional inputs | [top route](runs/top-route.rst) |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
-| partition cells | about 32,000 | 87,554 synthesized | [synthesis](runs/synthesis-size.rst) |
-| top cells | about 35,000 | 73,880 synthesized | [top placement with scan](runs/top-place-scan.rst) |
-| die | about 4:1 | 1,267.9 x 315.4 um (4.0:1) | [top placement](runs/top-place.rst) |
-| partition starting utilization | 60% | 60% (147.2 x 170.1 um) | [partition placement](runs/port-place.rst) |
-| channels between partitions | 12 um or less | 12 um or less (floorplan check) | [top placement](runs/top-place.rst) |
-| core clock insertion, skew, flat | 650 ps, 120 ps | 615.9 ps, 91.0 ps at SS after the top's tree and repair, with the partition's 277.3 ps inside (estimate, not routed) | [top placement](runs/top-place.rst) |
+| partition cells | about 32,000 | 87,535 synthesized, 102,554 routed | [partition sign-off 2](runs/port-signoff-2.rst) |
+| top cells | about 35,000 | 73,880 synthesized, 185,685 routed (107,823 buffers) | [top route](runs/top-route.rst) |
+| die | about 4:1 | 1,270.08 x 317.52 um (4.0:1) | [top placement](runs/top-place.rst) |
+| partition starting utilization | 60% | 60% (147.1 x 170.1 um) | [partition placement](runs/port-place.rst) |
+| channels between partitions | 12 um or less | 11.88 um | [top route](runs/top-route.rst) |
+| core clock insertion, skew, flat | 650 ps, 120 ps | 748.6 ps, skew 82.8 ps, flat at SS (insertion missed, listed) | [top route](runs/top-route.rst) |
 | core clock insertion in a partition | 230 ps at SS (the partition's share) | 268.4 ps, spread 59.9 ps (missed, listed) | [partition sign-off 2](runs/port-signoff-2.rst) |
-| line clock insertion, skew | 400 ps, 60 ps | 226.6 ps, 54.3 ps in both mux positions | [partition sign-off 2](runs/port-signoff-2.rst) |
-| SLVT share | 25% of cells a level | 13.0% partition (routed), 6.5% top (placed with scan, no clock tree) | [partition sign-off 2](runs/port-signoff-2.rst), [top placement with scan](runs/top-place-scan.rst) |
-| static IR drop | 1.0% partition, 2.0% top | partition: sign-off ir check passes, fed at its M6 pin shapes; top not run | [partition sign-off 2](runs/port-signoff-2.rst) |
+| line clock insertion, skew | 400 ps, 60 ps | 229.3 ps (200G), 230.9 ps (100G), skew 22.0 ps, flat at SS | [top route](runs/top-route.rst) |
+| SLVT share | 25% of cells a level | 13.0% partition, 19.4% top (routed, clock network included) | [top route](runs/top-route.rst) |
+| scan chains | every chain shifts | 4 partition chains, 16 top chains of 13,294 to 13,323 flip-flops: all shift a pattern through | [top route](runs/top-route.rst) |
+| static IR drop | 1.0% partition, 2.0% top | partition: sign-off ir check passes, fed at its M6 pin shapes; top: feed points set in the sign-off configuration (a stand-in for the chip's M8 mesh), the check not yet run to its end | [partition sign-off 2](runs/port-signoff-2.rst) |
 
 Figures that rest on the SRAM macros' typical-only timing view are
 estimates.
@@ -52,35 +55,41 @@ Closed:
   review table, in `doc/`.
 - The RTL of both levels at full size, with the reference model and the
   self-checking benches of both levels, which pass the sign-off command's
-  design and bench checks.
+  design, bench and coverage checks (90% of lines and branches, in CI).
 - The constraints of both levels by mode; synthesis, floorplan, scan,
-  power grid and placement of both levels; the partition's clock tree,
-  routing, GDS and timing views.
-- The project's own checks: equivalence of each synthesized netlist to its
-  RTL, a four-state reset simulation, a scan shift simulation of the
-  partition, the floorplan and scan target check and the placed slack
-  check.
+  power grid, placement, clock tree, routing, the routed ECO and GDS of
+  both levels; the partition's abstract and timing views.
+- The project's own checks: equivalence of each synthesized netlist and of
+  the routed partition to its RTL, a four-state reset simulation, scan
+  shift through every chain of both levels, flat timing across the
+  hierarchy with clock insertion and skew, the SLVT share, the floorplan
+  and scan target check, and the placed and routed slack checks.
+  `make signoff` builds both levels and runs the sign-off command and these
+  checks.
 
 Open (the items the sign-off command or the project's scripts judge stand
 in `signoff/pending` with their figures):
 
-- The top now places with its flip-flops swapped and stitched into 16
-  chains through the partitions, but at -413.0 ps core setup at SS
-  ([top placement with scan](runs/top-place-scan.rst)); its clock tree,
-  routing, GDS, a scan shift simulation of its chains and a whole sign-off
-  run are not done. The partition's
-  second whole run failed only on two pending rows that no longer failed
-  (removed since) and on a stale crossing entry (removed; the crossing
-  check then passed alone); a whole run with the configuration as it now
-  stands has not been made.
+- The top's whole sign-off run has not been made: its timing sessions take
+  over an hour each for the nine modes and corners, and a run of the slack
+  check alone was stopped after two.
+- The top's routed setup (-3.9 ps on ten fabric inputs) and the flat
+  core_clk insertion of about 750 ps against 650 ps. The trunk from the
+  northwest corner runs 1,330 um to the farthest partition on a die that
+  the partition's size set 1.6 times wider than planned, and the routed
+  trunk extracts at single width though it carries a wider rule.
+- The flat timing misses (see the table), among them hold in shift mode on
+  the functional inputs, which the shift constraints time against the
+  ideal scan clock edge while the registers' clock arrives about 700 ps
+  later.
+- The equivalence of the routed top's netlist to its RTL ends without a
+  proof (4,504 registers, most of them clock gates, found no partner).
 - The partition's core_clk insertion (268.4 ps against its 230 ps share),
   and 40 flip-flops with an asynchronous clear that are on no scan chain.
 - The mutant check cannot run: the sign-off command's mutant flow
   simulates a netlist that it misreads (`signoff/pending`, a `tool:` row).
-- The partition is 2.7 times its planned size, which widened the die and
-  makes the 650 ps clock insertion tight.
-- Flat timing across the hierarchy, IR drop at the top, and scan through
-  the top's chains are not built yet.
+- `make signoff` has not been run whole, and the RTL freeze is not
+  declared.
 
 ## Building
 
@@ -97,11 +106,13 @@ make ci                            # the test command
 ```
 
 `make ci` runs the reference model's tests, the sign-off command's lock,
-design, bench and coverage checks at both levels (90% of lines and
-branches; both passed alone on the commit that added them to CI), the flow at full size to placement
-at both levels, equivalence of each netlist to its RTL, the floorplan,
-scan, reset and slack checks, and the early sign-off on each placed
-layout. It ends with a line of passed and failed steps. `.ci/run` installs
+design, bench and coverage checks at both levels, the flow at full size
+through routing at both levels, equivalence of each netlist to its RTL,
+the floorplan, scan, reset, slack, flat timing, clock and SLVT checks, and
+the early sign-off on each placed layout. It ends with a line of passed and
+failed steps; a step whose key stands in `signoff/pending` is a listed
+miss. It takes well over the 30 minutes aimed at, most of it in the top's
+early sign-off. `.ci/run` installs
 what these use and runs it. A stage reruns when the content of its inputs
 changes, not their dates.
 
