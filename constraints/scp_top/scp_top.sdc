@@ -160,10 +160,11 @@ if {$functional} {
     set_output_delay {*}$outside -max $fabric_delay $scan_out_ports
     set_output_delay {*}$outside -min 0 $scan_out_ports
 } else {
-    set_input_delay -clock scan_clk -max $tester_delay $scan_in_ports
-    set_input_delay -clock scan_clk -min 0 $scan_in_ports
-    set_output_delay -clock scan_clk -max $tester_delay $scan_out_ports
-    set_output_delay -clock scan_clk -min 0 $scan_out_ports
+    set outside [at_mean_arrival scan_clk]
+    set_input_delay {*}$outside -max $tester_delay $scan_in_ports
+    set_input_delay {*}$outside -min 0 $scan_in_ports
+    set_output_delay {*}$outside -max $tester_delay $scan_out_ports
+    set_output_delay {*}$outside -min 0 $scan_out_ports
 }
 
 # Scan ports outside shift
@@ -214,14 +215,18 @@ if {$functional} {
 
 # Functional ports in shift
 # The tester holds the functional inputs and ignores the outputs while it
-# shifts. They get the tester budget so that every port stays timed.
+# shifts. They get the tester budget so that every port stays timed,
+# counted like every other port budget from the mean arrival of the clock
+# at the registers; counted from the ideal scan_clk edge, the inputs missed
+# hold by up to 565 ps behind the tree.
 if {$mode eq "shift"} {
     set idle_in [concat [get_ports [concat $fabric_in stat_addr*]] $all_framer_in]
     set idle_out [concat [get_ports [concat $fabric_out stat_data*]] $all_framer_out]
-    set_input_delay -clock scan_clk -max $tester_delay $idle_in
-    set_input_delay -clock scan_clk -min 0 $idle_in
-    set_output_delay -clock scan_clk -max $tester_delay $idle_out
-    set_output_delay -clock scan_clk -min 0 $idle_out
+    set outside [at_mean_arrival scan_clk]
+    set_input_delay {*}$outside -max $tester_delay $idle_in
+    set_input_delay {*}$outside -min 0 $idle_in
+    set_output_delay {*}$outside -max $tester_delay $idle_out
+    set_output_delay {*}$outside -min 0 $idle_out
 }
 
 # Asynchronous ports
