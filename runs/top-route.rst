@@ -130,7 +130,7 @@ instances, each level's extracted wires, one session a mode and corner):
    200g/100g SS  core_clk setup -32.0 ps (4,634 ends)  line_a_clk_* setup -29.7 ps (about 35 ends each)
                  asynchronous -95.4 ps (core_rst_n to partition 7's reset synchronizers)
    200g/100g FF  core_clk hold -13.4 ps (136 ends)
-   shift SS/FF   scan_clk hold -565.1 / -440.2 ps (about 9,030 ends), bounded paths -87.0 ps at SS
+   shift FF      scan_clk hold -6.4 ps (159 ends); bounded paths -87.0 ps at SS
    core_clk insertion 748.6 ps against 650 (MISS), skew 82.8 ps against 120
    line_clk insertion 229.3 ps (200G), 230.9 ps (100G), skew 22.0 ps against 400 and 60
    SLVT 13.0% partition, 19.4% top, against 25%
@@ -138,9 +138,11 @@ instances, each level's extracted wires, one session a mode and corner):
 The flat core setup is 28 ps worse than the top's own report on the same
 paths: in flat timing the fabric port budgets count from a mean clock
 arrival that takes in the partitions' registers, which arrive later than
-the top's. The shift hold misses are the functional inputs, which the
-shift constraints time against the ideal scan clock edge while the
-registers' clock arrives about 700 ps later. The insertion runs 1,330 um
+the top's. The functional and scan ports in shift were first timed against the
+ideal scan_clk edge, while the registers' clock arrives about 700 ps
+later, and missed hold by 565.1 ps at SS and 440.2 ps at FF on about
+9,030 inputs; they now count from the mean clock arrival like every other
+port budget, which left the 159 ends at FF above. The insertion runs 1,330 um
 of trunk on a die that the partition's size made 1.6 times wider than
 planned, at single width. These stand in ``signoff/pending``.
 

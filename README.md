@@ -29,7 +29,7 @@ from the layout of the commit that adds the top's route record
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | routed: WNS +11.0 ps (flow), +18.2 ps (sign-off); slack check passes in all modes and corners | [partition sign-off 2](runs/port-signoff-2.rst) |
 | core clock setup, top | as above | routed, extracted: WNS -3.9 ps on 10 endpoints (listed); placed: +25.0 ps | [top route](runs/top-route.rst) |
 | hold | 10 ps uncertainty, SS and FF | partition: +6.4 ps at FF (sign-off); top routed: +33.9 ps at SS, +6.5 ps at FF | [partition sign-off 2](runs/port-signoff-2.rst), [top route](runs/top-route.rst) |
-| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS core_clk setup -32.0 ps, line_a_clk -29.7 ps, asynchronous -95.4 ps; at FF core_clk hold -13.4 ps; shift hold -565.1 ps on the functional inputs | [top route](runs/top-route.rst) |
+| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS core_clk setup -32.0 ps, line_a_clk -29.7 ps, asynchronous -95.4 ps; at FF core_clk hold -13.4 ps and shift hold -6.4 ps | [top route](runs/top-route.rst) |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
 | partition cells | about 32,000 | 87,535 synthesized, 102,554 routed | [partition sign-off 2](runs/port-signoff-2.rst) |
@@ -78,10 +78,7 @@ in `signoff/pending` with their figures):
   northwest corner runs 1,330 um to the farthest partition on a die that
   the partition's size set 1.6 times wider than planned, and the routed
   trunk extracts at single width though it carries a wider rule.
-- The flat timing misses (see the table), among them hold in shift mode on
-  the functional inputs, which the shift constraints time against the
-  ideal scan clock edge while the registers' clock arrives about 700 ps
-  later.
+- The flat timing misses (see the table).
 - The equivalence of the routed top's netlist to its RTL ends without a
   proof (4,504 registers, most of them clock gates, found no partner).
 - The partition's core_clk insertion (268.4 ps against its 230 ps share),
