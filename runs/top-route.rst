@@ -113,9 +113,9 @@ a session):
 
    SS, 200g and 100g: core_clk  setup -3.9 ps (10 ends, TNS -16.5)  hold +33.9 ps
                       asynchronous +44.4 ps, bounded paths +81.1 ps
-   SS, shift:         scan_clk  setup +4665.2 ps  hold +34.3 ps
+   SS, shift:         scan_clk  setup +4605.5 ps  hold +33.9 ps, bounded paths +115.3 ps
    FF, 200g and 100g: core_clk  setup +151.6 ps  hold +6.5 ps
-   FF, shift:         scan_clk  hold +15.4 ps
+   FF, shift:         scan_clk  hold +6.6 ps
    router violations 0, global route overflow 0
 
 The ten setup misses are fabric inputs of plane 3 (``fab3_in_data`` to
