@@ -3,8 +3,9 @@ Top route
 
 The top was taken from placement to a routed database and GDS for the
 first time, on the routed partition's views (partition layout unchanged
-since its second sign-off run). Inputs: the commit that adds this record.
-Each run below was made with the make flow on 8 to 12 cores; a whole run
+since its second sign-off run). Inputs: commit cc141d9; the functional
+modes route to the same figures from the commit that first added this
+record. Each run below was made with the make flow on 8 to 12 cores; a whole run
 from synthesis to the routed report takes about 12 minutes.
 
 Placement

@@ -11,16 +11,17 @@ eight copies of one hardened port partition (`scp_port`) under a top level
 ![Top level routed](runs/scp_top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS: the
-partition with 0 router violations and every check of its whole sign-off
-run passed but the mutant check (a listed fault of the sign-off command),
+partition with 0 router violations and a whole sign-off run in which
+every check passed but the mutant check (a listed fault of the sign-off
+command), once two stale pending rows and a stale crossing entry were
+removed,
 and the top with 0 router violations, hold met at SS and FF and setup
 3.9 ps short at SS on ten fabric inputs. The top's whole sign-off run has
 not been made. The table gives each target against its measured figure
 and the run that made it. The partition's figures come from its layout at
 commit 83e80ad (second sign-off run), which the later commits rebuild
 unchanged; the top's figures, the picture above and the flat checks come
-from the layout of the commit that adds the top's route record
-([top route](runs/top-route.rst)).
+from the layout built from commit cc141d9 ([top route](runs/top-route.rst)).
 
 ## Targets and results
 
