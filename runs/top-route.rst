@@ -159,6 +159,26 @@ The picture (``make scp_top-routed-picture``, shrunk to a quarter) shows
 the eight partitions along the south edge, the memory pairs above them
 and the plane slices under the north edge, with the fabric pins.
 
+Power and IR drop by the sign-off command alone (``signoff run
+--only power,ir``, 4 cores, 49 minutes) on the layout of commit 5b775a6,
+which the later commits change only in shift-mode hold buffers, with the
+feed points of the sign-off configuration:
+
+.. code-block:: text
+
+   PASS  power        20 of 20 items passed, 1882 s
+   FAIL  ir           0 of 2 items passed, 2951 s
+         fail drop/VDD: 16.601 % (at most 2), 116 mV at u_mem6.u_egf_0_1.u_macro (1080.96, 199.2)
+         fail drop/VSS: 15.982 % (at most 2), 112 mV at u_mem5.u_stg_1.u_macro (848.396, 198.816)
+   figures: power_mw=746.41
+
+The 64 memories draw about 477 mW of the 746 mW (7.45 mW each: their
+timing view's own figure of about 5.9 mW and the 1.5 mW that the sign-off
+adds to each), all in the two macro rows, and reach the mesh only through
+the 0.12 um M5 straps that cross their M4 rails. The average drop over
+the die is 70 mV. The grid over the macro rows and the feed are to be
+redone; the item stands in ``signoff/pending``.
+
 Not run on this layout: the sign-off command's whole run. A run of its
 slack check alone on the layout of run 4 took over an hour for each
 session of a mode and corner and was stopped after two of nine; its FF

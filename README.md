@@ -43,7 +43,7 @@ from the layout built from commit cc141d9 ([top route](runs/top-route.rst)).
 | line clock insertion, skew | 400 ps, 60 ps | 229.3 ps (200G), 230.9 ps (100G), skew 22.0 ps, flat at SS | [top route](runs/top-route.rst) |
 | SLVT share | 25% of cells a level | 13.0% partition, 19.4% top (routed, clock network included) | [top route](runs/top-route.rst) |
 | scan chains | every chain shifts | 4 partition chains, 16 top chains of 13,294 to 13,323 flip-flops: all shift a pattern through | [top route](runs/top-route.rst) |
-| static IR drop | 1.0% partition, 2.0% top | partition: sign-off ir check passes, fed at its M6 pin shapes; top: feed points set in the sign-off configuration (a stand-in for the chip's M8 mesh), the check not yet run to its end | [partition sign-off 2](runs/port-signoff-2.rst) |
+| static IR drop | 1.0% partition, 2.0% top | partition: sign-off ir check passes, fed at its M6 pin shapes; top: 16.6% (VDD) and 16.0% (VSS) at the memories, fed at points that stand for the chip's M8 mesh (missed, listed) | [partition sign-off 2](runs/port-signoff-2.rst) |
 
 Figures that rest on the SRAM macros' typical-only timing view are
 estimates.
@@ -80,6 +80,8 @@ in `signoff/pending` with their figures):
   the partition's size set 1.6 times wider than planned, and the routed
   trunk extracts at single width though it carries a wider rule.
 - The flat timing misses (see the table).
+- The top's static IR drop, 16.6% against 2%, worst at the memories, which
+  draw about 477 mW of the top's 746 mW in the two macro rows.
 - The equivalence of the routed top's netlist to its RTL ends without a
   proof (4,504 registers, most of them clock gates, found no partner).
 - The partition's core_clk insertion (268.4 ps against its 230 ps share),
