@@ -5,9 +5,8 @@ import argparse
 import collections
 import os
 import sys
-import time
 
-from flat_sessions import input_faults
+from flat_sessions import input_faults, stamp
 
 COLUMNS = ["clock", "kind", "level", "pin", "early_ps", "late_ps"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
@@ -37,13 +36,6 @@ def read_sinks(path):
         except ValueError:
             raise Unreadable(f"unparsed line in {path}: {line}")
     return sinks
-
-
-def stamp(path):
-    try:
-        return time.strftime("%Y-%m-%d %H:%M:%S", time.localtime(os.path.getmtime(path)))
-    except OSError:
-        return "missing"
 
 
 def main():

@@ -4,9 +4,8 @@
 import argparse
 import os
 import sys
-import time
 
-from flat_sessions import input_faults
+from flat_sessions import input_faults, stamp
 
 COLUMNS = ["mode", "corner", "group", "check", "wns_ps", "tns_ps", "failing"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
@@ -48,13 +47,6 @@ def read_renamed(folder):
     if first.startswith("renamed nets with pin loads only:"):
         return int(first.split(":")[1])
     return None
-
-
-def stamp(path):
-    try:
-        return time.strftime("%Y-%m-%d %H:%M:%S", time.localtime(os.path.getmtime(path)))
-    except OSError:
-        return "missing"
 
 
 def main():

@@ -1,6 +1,7 @@
 """Inputs of the flat timing sessions"""
 
 import os
+import time
 
 
 def read_stamps(folder):
@@ -41,3 +42,11 @@ def input_faults(folders):
         if int(now.st_mtime) != int(mtime) or now.st_size != int(size):
             faults.append(f"{path} changed since the sessions read it")
     return faults
+
+
+def stamp(path):
+    """Modification time of a file, or "missing"."""
+    try:
+        return time.strftime("%Y-%m-%d %H:%M:%S", time.localtime(os.path.getmtime(path)))
+    except OSError:
+        return "missing"
