@@ -120,7 +120,7 @@ define scan_run
 	    --list $(3)/chains.tsv --plusargs $(3)/chains.args > $(3)/chains.log 2>&1 || status=$$?; \
 	  cat $(3)/chains.log; \
 	  if [ $$status -eq 0 ]; then \
-	    printf '%s\n' $(SCAN)/cells.v $(5) $(2) tests/scan/$(1)_scan_tb.sv > $(3)/scan.f; \
+	    printf '%s\n' $(SCAN)/cells.v $(5) $(2) tests/scan/scan_shifter.sv tests/scan/$(1)_scan_tb.sv > $(3)/scan.f; \
 	    echo "scan: shift simulation, log in $(3)/scan.log"; \
 	    timeout $(SCAN_TIME_LIMIT) bash -c '$(call simulate_gates,$(3)/scan.f,$(1)_scan_tb,$(3)/scan.log,$(3)/chains.args)' || status=$$?; \
 	    [ $$status -ne 124 ] || echo "scan: $(1) FAIL, the simulation ran past $(SCAN_TIME_LIMIT) s"; \

@@ -5,26 +5,17 @@
 module scp_port_scan_tb;
 
   localparam int CHAINS = 4;
-  localparam real SCAN_PERIOD = 10.0;
-  localparam int EXTRA_CYCLES = 256;
-  localparam int MAX_LENGTH = 100000;
 
-  logic               core_clk = 1'b0;
+  logic               scan_clk;
   logic               scan_en = 1'b1;
   logic               test_mode = 1'b1;
-  logic [CHAINS-1:0]  scan_in = '0;
+  logic [CHAINS-1:0]  scan_in;
   logic [CHAINS-1:0]  scan_out;
 
-  int  length [CHAINS];
-  int  invert [CHAINS];
-  int  longest = 0;
-  int  errors = 0;
-  int  compared [CHAINS];
-  bit  pattern [CHAINS][$];
-
-  // Every functional input is held; only core_clk, scan_in and scan_out move
+  // Every functional input is held; only the scan clock on core_clk, scan_in
+  // and scan_out move
   scp_port dut (
-    .core_clk         (core_clk),
+    .core_clk         (scan_clk),
     .line_a_clk       (1'b0),
     .line_b_clk       (1'b0),
     .core_rst_n       (1'b1),
@@ -73,74 +64,14 @@ module scp_port_scan_tb;
     .scan_out         (scan_out)
   );
 
-  initial begin
-    int chains;
-    int unsigned state [CHAINS];
-    int total;
-    int source;
-    logic expected;
-
-    // Read each chain's length and inversion from the netlist trace
-    if (!$value$plusargs("chains=%d", chains) || chains != CHAINS) begin
-      $fatal(1, "scan: +chains=%0d expected", CHAINS);
-    end
-    for (int c = 0; c < CHAINS; c++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", c), length[c]) || length[c] < 1 || length[c] > MAX_LENGTH) begin
-        $fatal(1, "scan: no valid +length%0d", c);
-      end
-      if (!$value$plusargs($sformatf("invert%0d=%%d", c), invert[c])) begin
-        $fatal(1, "scan: no +invert%0d", c);
-      end
-      longest = (length[c] > longest) ? length[c] : longest;
-      state[c] = 32'h9e3779b9 * (c + 1);
-      compared[c] = 0;
-      $display("scan: chain %0d expects %0d registers, %s", c, length[c], invert[c] ? "inverting" : "not inverting");
-    end
-    total = longest + EXTRA_CYCLES;
-    $display("scan: shifting %0d cycles with test_mode and scan_en at 1", total);
-
-    // Drive bit t before rising edge t, and compare after it
-    // After edge t a chain of n registers shows bit t - n + 1 at scan_out.
-    for (int t = 0; t < total; t++) begin
-      for (int c = 0; c < CHAINS; c++) begin
-        state[c] = state[c] ^ (state[c] << 13);
-        state[c] = state[c] ^ (state[c] >> 17);
-        state[c] = state[c] ^ (state[c] << 5);
-        pattern[c].push_back(state[c][0]);
-        scan_in[c] = pattern[c][t];
-      end
-      #(SCAN_PERIOD / 2.0);
-      core_clk = 1'b1;
-      #(SCAN_PERIOD / 2.0);
-      core_clk = 1'b0;
-      for (int c = 0; c < CHAINS; c++) begin
-        source = t - length[c] + 1;
-        if (source >= 0) begin
-          expected = pattern[c][source] ^ 1'(invert[c]);
-          compared[c]++;
-          if (scan_out[c] !== expected) begin
-            errors++;
-            if (errors <= 20) begin
-              $error("scan: chain %0d after edge %0d: scan_out %b, expected %b (bit %0d)",
-                     c, t, scan_out[c], expected, source);
-            end
-          end
-        end
-      end
-      if (t % 1000 == 999) begin
-        $display("scan: %0d cycles shifted", t + 1);
-      end
-    end
-
-    for (int c = 0; c < CHAINS; c++) begin
-      $display("scan: chain %0d, %0d bits compared", c, compared[c]);
-    end
-    if (errors == 0) begin
-      $display("scan: scp_port PASS, every chain shifts its pattern through");
-    end else begin
-      $error("scan: scp_port FAIL, %0d bits differ", errors);
-    end
-    $finish;
-  end
+  // Shift a pattern through every chain
+  scan_shifter #(
+    .CHAINS (CHAINS),
+    .LEVEL  ("scp_port")
+  ) u_shifter (
+    .clk      (scan_clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
 
 endmodule
