@@ -25,6 +25,25 @@ SLOW_LIBS := $(call corner_libs,SS)
 TYPICAL_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
 
+# Routed timing report of a level
+# In detail at SS with the level's live constraints, then by path group in
+# every mode at both corners, on the wires that the first session extracts.
+# routed_report(database, report folder, level, slow libraries, fast libraries)
+define routed_report
+	@REPORT_DB=$(1) REPORT_FILE=$(2)/routed.txt REPORT_PARASITICS=extracted REPORT_DETAIL=1 \
+	  REPORT_SDC=constraints/$(3)/$(3).sdc REPORT_LIBS='$(4)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(run_router) flow/scripts/placed_report.tcl > $(2)/routed.log 2>&1
+	@for corner in slow fast; do \
+	  for mode in 200g 100g shift; do \
+	    REPORT_DB=$(1) REPORT_FILE=$(2)/routed_$${corner}_$$mode.txt \
+	      REPORT_PARASITICS=extracted REPORT_SPEF=$(2)/routed.spef \
+	      REPORT_SDC=constraints/$(3)/$(3)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	      REPORT_LIBS="$$( [ $$corner = slow ] && echo '$(4)' || echo '$(5)' )" \
+	      $(run_router) flow/scripts/placed_report.tcl > $(2)/routed_$${corner}_$$mode.log 2>&1 || exit 1; \
+	  done; \
+	done
+endef
+
 # Stage keys
 # A stage reruns when the hash of its inputs' content changes, not their
 # dates. Each key also holds the key of the stage before it.
@@ -166,18 +185,7 @@ $(PORT)/scp_port_final.def: $(PORT)/keys/final $(PORT)/stamps/route
 $(PORT)/reports/routed.txt: $(PORT)/keys/routed_report $(PORT)/scp_port_final.def
 	@echo "report: routed timing of scp_port at SS, in every mode"
 	@mkdir -p $(@D)
-	@REPORT_DB=$(PORT_ORFS_RESULTS)/6_final.odb REPORT_FILE=$@ REPORT_PARASITICS=extracted REPORT_DETAIL=1 \
-	  REPORT_SDC=$(PORT_SDC) REPORT_LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(run_router) flow/scripts/placed_report.tcl > $(PORT)/reports/routed.log 2>&1
-	@for corner in slow fast; do \
-	  for mode in 200g 100g shift; do \
-	    REPORT_DB=$(PORT_ORFS_RESULTS)/6_final.odb REPORT_FILE=$(PORT)/reports/routed_$${corner}_$$mode.txt \
-	      REPORT_PARASITICS=extracted REPORT_SPEF=$(PORT)/reports/routed.spef \
-	      REPORT_SDC=constraints/scp_port/scp_port_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	      REPORT_LIBS="$$( [ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)' )" \
-	      $(run_router) flow/scripts/placed_report.tcl > $(PORT)/reports/routed_$${corner}_$$mode.log 2>&1 || exit 1; \
-	  done; \
-	done
+	$(call routed_report,$(PORT_ORFS_RESULTS)/6_final.odb,$(PORT)/reports,scp_port,$(SLOW_LIBS),$(FAST_LIBS))
 	@rm -f $(PORT)/reports/routed_clocks.txt
 	@for corner in slow fast; do \
 	  for mode in 200g 100g shift; do \

@@ -104,18 +104,7 @@ $(TOP)/scp_top_final.def: $(TOP)/keys/final $(TOP)/stamps/route $(TOP_PORT_GDS)
 $(TOP)/reports/routed.txt: $(TOP)/keys/routed_report $(TOP)/scp_top_final.def
 	@echo "report: routed timing of scp_top at SS and FF, in every mode"
 	@mkdir -p $(@D)
-	@REPORT_DB=$(TOP_ORFS_RESULTS)/6_final.odb REPORT_FILE=$@ REPORT_PARASITICS=extracted REPORT_DETAIL=1 \
-	  REPORT_SDC=$(TOP_SDC) REPORT_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(run_router) flow/scripts/placed_report.tcl > $(TOP)/reports/routed.log 2>&1
-	@for corner in slow fast; do \
-	  for mode in 200g 100g shift; do \
-	    REPORT_DB=$(TOP_ORFS_RESULTS)/6_final.odb REPORT_FILE=$(TOP)/reports/routed_$${corner}_$$mode.txt \
-	      REPORT_PARASITICS=extracted REPORT_SPEF=$(TOP)/reports/routed.spef \
-	      REPORT_SDC=constraints/scp_top/scp_top_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	      REPORT_LIBS="$$( [ $$corner = slow ] && echo '$(TOP_SLOW_LIBS)' || echo '$(TOP_FAST_LIBS)' )" \
-	      $(run_router) flow/scripts/placed_report.tcl > $(TOP)/reports/routed_$${corner}_$$mode.log 2>&1 || exit 1; \
-	  done; \
-	done
+	$(call routed_report,$(TOP_ORFS_RESULTS)/6_final.odb,$(TOP)/reports,scp_top,$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS))
 	@cat $@
 	@for corner in slow fast; do for mode in 200g 100g shift; do \
 	  echo "$$corner, mode $$mode"; cat $(TOP)/reports/routed_$${corner}_$$mode.txt; done; done
