@@ -39,16 +39,10 @@ if {$channel < 4.0} {
 # A partition's edge pins sit on its own M3 and M5 tracks, so its origin
 # must fall on both of the top's. The pitch is rounded down to that grid,
 # so that no channel grows past the limit.
-proc track_grid {layer_name} {
+proc track_grid {layer_name {axis X}} {
     set block [ord::get_db_block]
     set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-    lassign [$grid getGridPatternX 0] origin count step
-    return [list $origin $step]
-}
-proc track_grid_y {layer_name} {
-    set block [ord::get_db_block]
-    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-    lassign [$grid getGridPatternY 0] origin count step
+    lassign [$grid getGridPattern$axis 0] origin count step
     return [list $origin $step]
 }
 proc lcm {a b} {
@@ -166,7 +160,7 @@ set row_gap 2.16
 
 # Put the memory pins on M4 tracks
 set macro_pin_y [um [expr {([$macro_pin yMin] + [$macro_pin yMax]) / 2}]]
-lassign [track_grid_y M4] ::m4_origin ::m4_step
+lassign [track_grid M4 Y] ::m4_origin ::m4_step
 proc pin_on_track {y pin_offset} {
     global m4_origin m4_step
     set pin [expr {round(($y + $pin_offset) * [[ord::get_db_block] getDbUnitsPerMicron])}]
