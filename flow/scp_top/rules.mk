@@ -174,8 +174,12 @@ $(TOP)/stamps/early: $(TOP)/keys/early $(TOP)/scp_top_placed.def
 
 scp_top-early: $(TOP)/stamps/early
 
+# Write the supply feed points of the sign-off from the routed M7 straps
+scp_top-feed: $(TOP)/scp_top_final.def
+	python3 scripts/power_feed.py $(TOP)/scp_top_final.def signoff/scp_top.feed.toml
+
 scp_top-clean:
 	rm -rf $(addprefix $(TOP)/,keys stamps synth orfs reports rtl.f scp_top_placed.def scp_top_placed.png scp_top_final.* scp_top_routed.png)
 
 .PHONY: scp_top-synth scp_top-floorplan scp_top-place scp_top-cts scp_top-report scp_top-picture scp_top-clock scp_top-early scp_top-clean
-.PHONY: scp_top-route scp_top-final scp_top-routed-report scp_top-routed-picture
+.PHONY: scp_top-route scp_top-final scp_top-routed-report scp_top-routed-picture scp_top-feed
