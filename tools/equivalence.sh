@@ -41,6 +41,13 @@ gatesyn ref --top "$top" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_ou
 python3 "$root/scripts/remove_ports.py" "$netlist" "$work/in/netlist.v" --top "$top" --port scan_out
 cp -r "$stages" "$work/in/stages"
 
+# Give each stage the black boxes too, or the checker cannot read the stages
+if [[ -s $work/in/reference.v.boxes ]]; then
+    for stage in "$work"/in/stages/*.v; do
+        cat "$work/in/reference.v.boxes" >> "$stage"
+    done
+fi
+
 # Let an x of the reference take any value only where the reader found one
 golden_x=free
 if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/findings.txt"; then
