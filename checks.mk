@@ -223,7 +223,14 @@ $(CHECKS)/scp_top/scp_top_routed.v: $(TOP)/stamps/route
 scp_top-equivalence-routed: $(CHECKS)/scp_top/scp_top_routed.v $(TOP)/synth/scp_top.v
 	@$(call equivalence,$(CHECKS)/scp_top/equivalence_routed,scp_top,rtl/scp_top.f,$<,$(TOP)/synth/stages,$(SLOW_LIBS) $(TOP_MEMORY_LIB),scp_port,$(TOP_CLOCKS))
 
-.PHONY: scp_port-equivalence-routed scp_top-equivalence-routed
+# Show that the routed top's comparison fails on changed top RTL
+scp_top-equivalence-routed-bad: $(CHECKS)/scp_top/scp_top_routed.v $(TOP)/synth/scp_top.v
+	$(call patched_rtl,tests/cases/faults/top_logic_changed.patch,$(CHECKS)/bad/top_equivalence)
+	@status=0; $(call equivalence,$(CHECKS)/bad/top_equivalence/work,scp_top,$(CHECKS)/bad/top_equivalence/rtl/scp_top.f,$<,$(TOP)/synth/stages,$(SLOW_LIBS) $(TOP_MEMORY_LIB),scp_port,$(TOP_CLOCKS)) || status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "bad input: scp_top-equivalence-routed failed as it should"; \
+	  else echo "bad input: scp_top-equivalence-routed gave exit $$status on changed RTL, not 1"; exit 1; fi
+
+.PHONY: scp_port-equivalence-routed scp_top-equivalence-routed scp_top-equivalence-routed-bad
 
 # ---------------------------------------------------------------------------
 # Flat timing across the hierarchy
