@@ -11,7 +11,7 @@ PORT_CLOCKS := core_clk line_a_clk line_b_clk
 TOP_CLOCKS := core_clk scan_clk $(foreach p,0 1 2 3 4 5 6 7,line_a_clk_$(p) line_b_clk_$(p))
 
 checks: scp_port-equivalence scp_top-equivalence check-reset check-scan-port check-scan-top
-check-bad-inputs: scp_port-equivalence-bad check-reset-bad check-scan-port-bad check-scan-top-bad
+check-bad-inputs: scp_port-equivalence-bad scp_top-equivalence-routed-bad check-reset-bad check-scan-port-bad check-scan-top-bad
 .PHONY: checks check-bad-inputs
 
 # Copy the RTL and apply a patch that breaks it
