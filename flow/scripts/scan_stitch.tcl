@@ -145,6 +145,22 @@ proc net_of {block iterm name} {
     return $net
 }
 
+# Remove the buffers that the flow gave a port, once the port has left their net
+# Left in place, the last one keeps driving a net of the port's name, which
+# a written netlist joins to the port as a second driver.
+proc drop_port_buffers {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1} { return }
+        set buffer [[lindex $drivers 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} { return }
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 # Stitch each chain from scan_in to scan_out
 # A chain whose scan_in already feeds a segment in the RTL (the reset
 # synchronizers, which are scanned through multiplexers) starts at that
@@ -211,6 +227,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         if {[llength [$out_net getITerms]]} {
             $port disconnect
+            drop_port_buffers $out_net
             set out_net "NULL"
         }
     }
