@@ -109,3 +109,13 @@ commit of its inputs.
      - 0
      - 248,154
      - 185,685
+   * - `Top power grid <top-grid.rst>`_
+     - top
+     - detailed route, routed ECO, GDS; sign-off power and IR alone: IR 2.25% (VDD), 2.27% (VSS)
+     - -1.0
+     - -1.8
+     - +30.6 (SS)
+     - 0
+     - 0
+     - 248,296
+     - 185,098
