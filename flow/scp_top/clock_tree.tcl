@@ -3,12 +3,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_cell BUFx16f_ASAP7_75t_SL
+set trunk_cell BUFx24_ASAP7_75t_SL
 
-# Repeat the trunk every 200 um
-# The routed trunk extracts at single width (about 12 ohm/um), so stages of
-# 400 um took 120 to 150 ps each at SS and left 325 ps of slew at FF at the
-# centre driver's input, over the 320 ps limit.
-set line_step 200.0
+# Repeat the trunk every 400 um
+# On the wide rule below a stage is mostly the driver's own delay, so the
+# trunk takes the strongest buffer and as few stages as its slew allows.
+set line_step 400.0
 
 # Estimate clock wires as M5 and above
 # The platform's clock wire figure is nearly three times M5's resistance,
@@ -147,14 +147,14 @@ while {[llength $level] > 1} {
         set steps [expr {int(ceil(abs($x - $x0) / $line_step))}]
         foreach child [list $left $right] child_x [list $x0 $x1] {
             for {set i 1} {$i < $steps} {incr i} {
-                set child [insert_buffer -buffer_cell $tree_cell -load_pins [input_pin $child] \
+                set child [insert_buffer -buffer_cell $trunk_cell -load_pins [input_pin $child] \
                     -location [list [expr {$child_x + ($x - $child_x) * $i / $steps}] $trunk_y] \
                     -buffer_name clock_repeat -net_name clock_repeat]
                 lappend tree_nets [output_net $child]
             }
             if {$child_x == $x0} { set left $child } else { set right $child }
         }
-        set buffer [insert_buffer -buffer_cell $tree_cell -load_pins [list [input_pin $left] [input_pin $right]] \
+        set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [list [input_pin $left] [input_pin $right]] \
             -location [list $x $trunk_y] -buffer_name clock_node$depth -net_name clock_branch$depth]
         lappend tree_nets [output_net $buffer]
         lappend next $buffer
@@ -181,27 +181,25 @@ for {set i [expr {$stages - 1}]} {$i >= 1} {incr i -1} {
     } else {
         set point [list [expr {$root_x + ($along - $drop)}] $trunk_y]
     }
-    set load [insert_buffer -buffer_cell $tree_cell -load_pins [input_pin $load] -location $point \
+    set load [insert_buffer -buffer_cell $trunk_cell -load_pins [input_pin $load] -location $point \
         -buffer_name clock_line -net_name clock_line]
     lappend tree_nets [output_net $load]
 }
 
 # Buffer the root cell's output at once
 # The root is a small mux cell, too weak to drive a whole line stage.
-set load [insert_buffer -buffer_cell $tree_cell -load_pins [input_pin $load] -location [list $root_x $root_y] \
+set load [insert_buffer -buffer_cell $trunk_cell -load_pins [input_pin $load] -location [list $root_x $root_y] \
     -buffer_name clock_line -net_name clock_line]
 lappend tree_nets [output_net $load]
 lappend tree_nets [$root_net getName]
 puts "clock_tree: line of [format %.0f $length] um in $stages stages, [llength $tree_nets] trunk nets"
 
-# Route the trunk at six times the width and twice the spacing
-# The path from the corner to the farthest partition is about 1,330 um of
-# trunk whatever the tree, and its wire resistance sets the insertion. On
-# placement estimates the partition pins saw 441 ps at SS at double width
-# with repeaters every 210 um, and 343 ps at six times the width with
-# repeaters every 400 um; the routed trunk did not keep the width.
+# Route the trunk at 0.16 um on M6 and M7
+# Use a width from the layers' width table (0.032, 0.16, 0.288 um and up).
+# The router writes a wire of any other width as taper, at single width,
+# so a rule of six times the width extracted at about 12 ohm/um.
 if {[[ord::get_db_tech] findNonDefaultRule clock_trunk] eq "NULL" && [$block findNonDefaultRule clock_trunk] eq "NULL"} {
-    create_ndr -name clock_trunk -width *6 -spacing *2
+    create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 }
 foreach name $tree_nets {
     assign_ndr -ndr clock_trunk -net $name
