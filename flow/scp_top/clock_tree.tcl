@@ -91,14 +91,14 @@ foreach iterm [$root_net getITerms] {
     dict lappend columns $best $iterm
 }
 
-# Buffer each column at its leaf
-# The leaf drives its partition's clock pin directly and a tap buffer for
-# the top's own sinks of the column, whose tree is grown later. The
-# partition's registers sit behind its own tree, so the pin gets the
-# earliest edge of the column. Below the tap the top's trees take about
-# 150 ps at SS, where a partition takes 207 to 268 ps behind its pin, so
-# two more buffers ahead of each tap bring the top's registers and memories
-# into the partitions' window.
+# Buffer each column's own sinks at its leaf
+# The partition's clock pin hangs on the branch beside the leaf, whose
+# chain of buffers ends in a tap for the top's own sinks of the column,
+# whose tree is grown later. The partition's registers sit behind its own
+# tree, so the pin gets the earliest edge of the column. Below the tap the
+# top's trees take about 150 ps at SS, where a partition takes 207 to 268
+# ps behind its pin, so the leaf and two more buffers ahead of each tap
+# bring the top's registers and memories into the partitions' window.
 set tap_delay_stages 2
 proc input_pin {buffer} {
     return [get_pins -of_objects $buffer -filter "direction == input"]
@@ -108,7 +108,7 @@ proc output_net {buffer} {
 }
 set tap_nets {}
 set tree_nets {}
-set leaves {}
+set columns_loads {}
 for {set p 0} {$p < 8} {incr p} {
     set partition_pin [[dict get $partitions $p] findITerm core_clk]
     set names {}
@@ -124,17 +124,17 @@ for {set p 0} {$p < 8} {incr p} {
             -location [list [lindex $leaf_x $p] $trunk_y] -buffer_name clock_delay$p -net_name clock_delay$p]
         lappend tree_nets [output_net $tap_input]
     }
-    set buffer [insert_buffer -buffer_cell $tree_cell -load_pins [list [input_pin $tap_input] [get_pins [pin_name $partition_pin]]] \
+    set leaf [insert_buffer -buffer_cell $tree_cell -load_pins [input_pin $tap_input] \
         -location [list [lindex $leaf_x $p] $trunk_y] -buffer_name clock_leaf$p -net_name clock_leaf$p]
-    lappend leaves $buffer
-    lappend tree_nets [output_net $buffer]
+    lappend tree_nets [output_net $leaf]
+    lappend columns_loads [list {*}[input_pin $leaf] {*}[get_pins [pin_name $partition_pin]]]
 }
 
-# Join the leaves pairwise up to the die centre
-# Level 2 sits between two leaves, level 1 between two level-2 nodes, and
+# Join the columns pairwise up to the die centre
+# Level 2 sits between two columns, level 1 between two level-2 nodes, and
 # the centre driver between the halves, so every path from the centre has
 # the same segments and the same cells.
-set level $leaves
+set level $columns_loads
 set positions $leaf_x
 set depth 3
 while {[llength $level] > 1} {
@@ -145,25 +145,26 @@ while {[llength $level] > 1} {
         set x [expr {($x0 + $x1) / 2.0}]
         # Repeat a long branch at equal steps, alike on both sides.
         set steps [expr {int(ceil(abs($x - $x0) / $line_step))}]
-        foreach child [list $left $right] child_x [list $x0 $x1] {
+        foreach loads [list $left $right] child_x [list $x0 $x1] {
             for {set i 1} {$i < $steps} {incr i} {
-                set child [insert_buffer -buffer_cell $trunk_cell -load_pins [input_pin $child] \
+                set child [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
                     -location [list [expr {$child_x + ($x - $child_x) * $i / $steps}] $trunk_y] \
                     -buffer_name clock_repeat -net_name clock_repeat]
                 lappend tree_nets [output_net $child]
+                set loads [input_pin $child]
             }
-            if {$child_x == $x0} { set left $child } else { set right $child }
+            if {$child_x == $x0} { set left $loads } else { set right $loads }
         }
-        set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [list [input_pin $left] [input_pin $right]] \
+        set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [list {*}$left {*}$right] \
             -location [list $x $trunk_y] -buffer_name clock_node$depth -net_name clock_branch$depth]
         lappend tree_nets [output_net $buffer]
-        lappend next $buffer
+        lappend next [input_pin $buffer]
         lappend next_positions $x
     }
     set level $next
     set positions $next_positions
 }
-set centre [lindex $level 0]
+set centre [get_cells -of_objects [lindex $level 0]]
 lappend tree_nets [output_net $centre]
 
 # Run one line from the root to the centre driver
