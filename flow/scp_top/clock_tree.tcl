@@ -132,8 +132,9 @@ for {set p 0} {$p < 8} {incr p} {
 
 # Join the columns pairwise up to the die centre
 # Level 2 sits between two columns, level 1 between two level-2 nodes, and
-# the centre driver between the halves, so every path from the centre has
-# the same segments and the same cells.
+# the centre between the halves, so every path from the centre has the same
+# segments and the same cells. Each node has one driver for each side, so
+# no driver carries both branches of the wide wire.
 set level $columns_loads
 set positions $leaf_x
 set depth 3
@@ -155,41 +156,51 @@ while {[llength $level] > 1} {
             }
             if {$child_x == $x0} { set left $loads } else { set right $loads }
         }
-        set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [list {*}$left {*}$right] \
-            -location [list $x $trunk_y] -buffer_name clock_node$depth -net_name clock_branch$depth]
-        lappend tree_nets [output_net $buffer]
-        lappend next [input_pin $buffer]
+        set node_inputs {}
+        foreach loads [list $left $right] {
+            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
+                -location [list $x $trunk_y] -buffer_name clock_node$depth -net_name clock_branch$depth]
+            lappend tree_nets [output_net $buffer]
+            lappend node_inputs {*}[input_pin $buffer]
+        }
+        lappend next $node_inputs
         lappend next_positions $x
     }
     set level $next
     set positions $next_positions
 }
-set centre [get_cells -of_objects [lindex $level 0]]
-lappend tree_nets [output_net $centre]
+set centre_inputs [lindex $level 0]
 
-# Run one line from the root to the centre driver
-# It drops along the west edge to the trunk and then runs east, with a
-# buffer every line_step microns.
+# Run one line from the root to the centre drivers
+# It runs east under the north edge and drops to the centre at the
+# channel between the middle partitions, with a buffer at the corner and
+# every line_step microns. Along the trunk strip the line shared the
+# channel with the west half of the tree, and the router took a branch
+# there down to M4 at single width.
 set drop [expr {abs($root_y - $trunk_y)}]
 set run [expr {abs($centre_x - $root_x)}]
+set run_stages [expr {max(1, int(ceil($run / $line_step)))}]
+set drop_stages [expr {max(1, int(ceil($drop / $line_step)))}]
+set points {}
+for {set i 1} {$i < $drop_stages} {incr i} {
+    lappend points [list $centre_x [expr {$trunk_y + ($root_y - $trunk_y) * $i / $drop_stages}]]
+}
+for {set i $run_stages} {$i >= 1} {incr i -1} {
+    lappend points [list [expr {$root_x + ($centre_x - $root_x) * $i / $run_stages}] $root_y]
+}
 set length [expr {$drop + $run}]
-set stages [expr {max(1, int(ceil($length / $line_step)))}]
-set load $centre
-for {set i [expr {$stages - 1}]} {$i >= 1} {incr i -1} {
-    set along [expr {$length * $i / $stages}]
-    if {$along <= $drop} {
-        set point [list $root_x [expr {$root_y - ($root_y > $trunk_y ? 1 : -1) * $along}]]
-    } else {
-        set point [list [expr {$root_x + ($along - $drop)}] $trunk_y]
-    }
-    set load [insert_buffer -buffer_cell $trunk_cell -load_pins [input_pin $load] -location $point \
+set stages [expr {$run_stages + $drop_stages}]
+set loads $centre_inputs
+foreach point $points {
+    set load [insert_buffer -buffer_cell $trunk_cell -load_pins $loads -location $point \
         -buffer_name clock_line -net_name clock_line]
     lappend tree_nets [output_net $load]
+    set loads [input_pin $load]
 }
 
 # Buffer the root cell's output at once
 # The root is a small mux cell, too weak to drive a whole line stage.
-set load [insert_buffer -buffer_cell $trunk_cell -load_pins [input_pin $load] -location [list $root_x $root_y] \
+set load [insert_buffer -buffer_cell $trunk_cell -load_pins $loads -location [list $root_x $root_y] \
     -buffer_name clock_line -net_name clock_line]
 lappend tree_nets [output_net $load]
 lappend tree_nets [$root_net getName]
