@@ -99,14 +99,18 @@ First review
        against 650, and SLVT-first synthesis makes flip-flops SLVT.
      - high
      - Die about 810 x 205 um; trunk to the die centre and a matched
-       H-tree; SLVT tree buffers and clock gates; LVT flip-flops.
+       H-tree on M6 and M7 at 0.16 um; SLVT tree buffers and clock gates;
+       LVT flip-flops.
      - Clock-only trial at the top: 603 ps on the planned die, 829 ps on
        the die that the real partition needs (see T1), and 615.9 ps with
        91.0 ps of skew at SS after a six-times-width trunk and the top's
        tree with repair (estimate from placement). Flat timing of the
        routed top with the routed partitions (``make check-clocks``):
-       748.6 ps with 82.8 ps of skew at SS, missed and listed, since the
-       routed trunk extracts at single width.
+       748.6 ps with 82.8 ps of skew at SS, since the six-times-width rule
+       lies outside the width table of M6 and M7 and the trunk was routed
+       at single width. With the trunk at 0.16 um, BUFx24 every 400 um and
+       one driver for each side of a node, 640.2 ps with 65.3 ps of skew
+       at SS, passing (run record Top clock trunk).
    * - R11
      - A padded trunk makes the west branch drift from the east one across
        corners, beyond the port skew window.
@@ -115,8 +119,8 @@ First review
        buffers.
      - Clock-only trial (leaves matched within 1 ps). Flat timing of the
        routed top (``make check-clocks``): the 6,972 fabric registers lie
-       within 18.4 ps below and 12.6 ps above their mean at SS, and
-       13.2 ps below and 10.3 ps above at FF; sign-off
+       within 19.0 ps below and 15.1 ps above their mean at SS, and
+       13.2 ps below and 11.0 ps above at FF; sign-off
        ``clocks`` at the top not yet run.
    * - R12
      - The planned 100 x 80 um partition cannot hold the flip-flops and
@@ -228,7 +232,8 @@ records, before the next runs.
      - Die 1,267.9 x 315.4 um (4.0:1) with the partitions in one row and
        12 um channels. The partition's own insertion stays listed (268 ps against its
        230 ps share) and the trunk's speed as the levers. A trunk of six
-       times the width brought it to 615.9 ps.
+       times the width brought it to 615.9 ps on placement estimates, and
+       the routed trunk at 0.16 um to 640.2 ps flat.
      - Top placement and clock trial; floorplan check.
    * - T2
      - One reset synchronizer drove the synchronous reset of all 33,000 top

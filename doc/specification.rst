@@ -286,10 +286,11 @@ Budgets
      - 60% in partitions
      -
 
-The core clock runs in one line from the corner pin to a driver at the die
-centre and then as a matched H-tree (equal segments, identical buffers, no
-padding) to the eight partition pins, their macro clusters and the four
-plane slices. Wire and buffer delays then scale alike across corners, so
+The core clock runs in one line from the corner pin to the die centre and
+then as a matched H-tree (equal segments, identical buffers, no padding)
+to the eight partition pins, their macro clusters and the four plane
+slices. The line and the tree are routed on M6 and M7 at 0.16 um, a width
+of those layers' width table. Wire and buffer delays then scale alike across corners, so
 the fabric registers stay within the port skew window (R10, R11).
 
 The SRAM macros have a typical-only Liberty view. Their instances carry a

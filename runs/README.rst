@@ -109,3 +109,13 @@ commit of its inputs.
      - 0
      - 248,154
      - 185,685
+   * - `Top clock trunk <top-clock.rst>`_
+     - top
+     - detailed route, routed ECO, GDS, flat checks
+     - +20.7
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 249,677
+     - 188,268

@@ -103,6 +103,9 @@ so its stages of 400 um took 120 to 150 ps each at SS and left 325 ps of
 slew at the centre driver's input at FF, over the 320 ps limit. With
 repeaters every 200 um, the plane slices' registers are clocked 62 ps
 earlier (693 ps against 755 ps at SS, routed report on extracted wires).
+The rule's width lies outside the width table of M6 and M7, which is why
+the router wrote the trunk at single width. The run record Top clock
+trunk gives the fix and the figures after it.
 
 Result
 ------

@@ -15,33 +15,34 @@ partition with 0 router violations and a whole sign-off run in which
 every check passed but the mutant check (a listed fault of the sign-off
 command), once two stale pending rows and a stale crossing entry were
 removed,
-and the top with 0 router violations, hold met at SS and FF and setup
-3.9 ps short at SS on ten fabric inputs. The top's whole sign-off run has
-not been made. The table gives each target against its measured figure
-and the run that made it. The partition's figures come from its layout at
-commit 83e80ad (second sign-off run), which the later commits rebuild
-unchanged; the top's figures, the picture above and the flat checks come
-from the layout built from commit cc141d9 ([top route](runs/top-route.rst)).
+and the top with 0 router violations and setup and hold met at SS and
+FF in its own routed report. The top's whole sign-off run has not been
+made. The table gives each target against its measured figure and the run
+that made it. The partition's figures come from its layout at commit
+83e80ad (second sign-off run), which the later commits rebuild unchanged.
+The top's figures and the flat checks come from the layout with the wide
+clock trunk ([top clock trunk](runs/top-clock.rst)), and the picture above
+from the layout of commit cc141d9 ([top route](runs/top-route.rst)).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | routed: WNS +11.0 ps (flow), +18.2 ps (sign-off); slack check passes in all modes and corners | [partition sign-off 2](runs/port-signoff-2.rst) |
-| core clock setup, top | as above | routed, extracted: WNS -3.9 ps on 10 endpoints (listed); placed: +25.0 ps | [top route](runs/top-route.rst) |
-| hold | 10 ps uncertainty, SS and FF | partition: +6.4 ps at FF (sign-off); top routed: +33.9 ps at SS, +6.5 ps at FF | [partition sign-off 2](runs/port-signoff-2.rst), [top route](runs/top-route.rst) |
-| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS core_clk setup -32.0 ps, line_a_clk -29.7 ps, asynchronous -95.4 ps; at FF core_clk hold -13.4 ps and shift hold -6.4 ps | [top route](runs/top-route.rst) |
+| core clock setup, top | as above | routed, extracted: WNS +20.7 ps; placed: +25.0 ps | [top clock trunk](runs/top-clock.rst) |
+| hold | 10 ps uncertainty, SS and FF | partition: +6.4 ps at FF (sign-off); top routed: +33.6 ps at SS, +6.8 ps at FF | [partition sign-off 2](runs/port-signoff-2.rst), [top clock trunk](runs/top-clock.rst) |
+| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS core_clk setup -0.3 ps on one endpoint, line_a_clk -29.7 ps, asynchronous -83.9 ps, shift bounded paths -76.2 ps; hold met at FF | [top clock trunk](runs/top-clock.rst) |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
 | partition cells | about 32,000 | 87,535 synthesized, 102,554 routed | [partition sign-off 2](runs/port-signoff-2.rst) |
-| top cells | about 35,000 | 73,880 synthesized, 185,685 routed (107,823 buffers) | [top route](runs/top-route.rst) |
+| top cells | about 35,000 | 73,880 synthesized, 188,268 routed | [top clock trunk](runs/top-clock.rst) |
 | die | about 4:1 | 1,270.08 x 317.52 um (4.0:1) | [top placement](runs/top-place.rst) |
 | partition starting utilization | 60% | 60% (147.1 x 170.1 um) | [partition placement](runs/port-place.rst) |
 | channels between partitions | 12 um or less | 11.88 um | [top route](runs/top-route.rst) |
-| core clock insertion, skew, flat | 650 ps, 120 ps | 748.6 ps, skew 82.8 ps, flat at SS (insertion missed, listed) | [top route](runs/top-route.rst) |
+| core clock insertion, skew, flat | 650 ps, 120 ps | 640.2 ps, skew 65.3 ps, flat at SS | [top clock trunk](runs/top-clock.rst) |
 | core clock insertion in a partition | 230 ps at SS (the partition's share) | 268.4 ps, spread 59.9 ps (missed, listed) | [partition sign-off 2](runs/port-signoff-2.rst) |
 | line clock insertion, skew | 400 ps, 60 ps | 229.3 ps (200G), 230.9 ps (100G), skew 22.0 ps, flat at SS | [top route](runs/top-route.rst) |
-| SLVT share | 25% of cells a level | 13.0% partition, 19.4% top (routed, clock network included) | [top route](runs/top-route.rst) |
+| SLVT share | 25% of cells a level | 13.0% partition, 9.6% top (routed, clock network included) | [top clock trunk](runs/top-clock.rst) |
 | scan chains | every chain shifts | 4 partition chains, 16 top chains of 13,294 to 13,323 flip-flops: all shift a pattern through | [top route](runs/top-route.rst) |
 | static IR drop | 1.0% partition, 2.0% top | partition: sign-off ir check passes, fed at its M6 pin shapes; top: 16.6% (VDD) and 16.0% (VSS) at the memories, fed at points that stand for the chip's M8 mesh (missed, listed) | [partition sign-off 2](runs/port-signoff-2.rst) |
 
@@ -74,18 +75,14 @@ in `signoff/pending` with their figures):
 - The top's whole sign-off run has not been made: its timing sessions take
   over an hour each for the nine modes and corners, and a run of the slack
   check alone was stopped after two.
-- The top's routed setup (-3.9 ps on ten fabric inputs) and the flat
-  core_clk insertion of about 750 ps against 650 ps. The trunk from the
-  northwest corner runs 1,330 um to the farthest partition on a die that
-  the partition's size set 1.6 times wider than planned, and the routed
-  trunk extracts at single width though it carries a wider rule.
 - The flat timing misses (see the table).
 - The top's static IR drop, 16.6% against 2%, worst at the memories, which
   draw about 477 mW of the top's 746 mW in the two macro rows.
 - The equivalence of the routed top's netlist to its RTL ends without a
   proof (4,504 registers, most of them clock gates, found no partner).
-- The partition's core_clk insertion (268.4 ps against its 230 ps share),
-  and 40 flip-flops with an asynchronous clear that are on no scan chain.
+- The partition's core_clk insertion (268.4 ps against its 230 ps share;
+  the flat insertion meets 650 ps with it, 9.8 ps to spare), and 40
+  flip-flops with an asynchronous clear that are on no scan chain.
 - The mutant check cannot run: the sign-off command's mutant flow
   simulates a netlist that it misreads (`signoff/pending`, a `tool:` row).
 - `make signoff` has not been run whole, and the RTL freeze is not
