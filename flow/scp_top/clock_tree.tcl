@@ -3,12 +3,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_cell BUFx16f_ASAP7_75t_SL
+set trunk_cell BUFx24_ASAP7_75t_SL
 
-# Repeat the trunk every 200 um
-# The routed trunk extracts at single width (about 12 ohm/um), so stages of
-# 400 um took 120 to 150 ps each at SS and left 325 ps of slew at FF at the
-# centre driver's input, over the 320 ps limit.
-set line_step 200.0
+# Repeat the trunk every 400 um
+# On the wide rule below a stage is mostly the driver's own delay, so the
+# trunk takes the strongest buffer and as few stages as its slew allows.
+set line_step 400.0
 
 # Estimate clock wires as M5 and above
 # The platform's clock wire figure is nearly three times M5's resistance,
@@ -91,14 +91,14 @@ foreach iterm [$root_net getITerms] {
     dict lappend columns $best $iterm
 }
 
-# Buffer each column at its leaf
-# The leaf drives its partition's clock pin directly and a tap buffer for
-# the top's own sinks of the column, whose tree is grown later. The
-# partition's registers sit behind its own tree, so the pin gets the
-# earliest edge of the column. Below the tap the top's trees take about
-# 150 ps at SS, where a partition takes 207 to 268 ps behind its pin, so
-# two more buffers ahead of each tap bring the top's registers and memories
-# into the partitions' window.
+# Buffer each column's own sinks at its leaf
+# The partition's clock pin hangs on the branch beside the leaf, whose
+# chain of buffers ends in a tap for the top's own sinks of the column,
+# whose tree is grown later. The partition's registers sit behind its own
+# tree, so the pin gets the earliest edge of the column. Below the tap the
+# top's trees take about 150 ps at SS, where a partition takes 207 to 268
+# ps behind its pin, so the leaf and two more buffers ahead of each tap
+# bring the top's registers and memories into the partitions' window.
 set tap_delay_stages 2
 proc input_pin {buffer} {
     return [get_pins -of_objects $buffer -filter "direction == input"]
@@ -108,7 +108,7 @@ proc output_net {buffer} {
 }
 set tap_nets {}
 set tree_nets {}
-set leaves {}
+set columns_loads {}
 for {set p 0} {$p < 8} {incr p} {
     set partition_pin [[dict get $partitions $p] findITerm core_clk]
     set names {}
@@ -124,17 +124,18 @@ for {set p 0} {$p < 8} {incr p} {
             -location [list [lindex $leaf_x $p] $trunk_y] -buffer_name clock_delay$p -net_name clock_delay$p]
         lappend tree_nets [output_net $tap_input]
     }
-    set buffer [insert_buffer -buffer_cell $tree_cell -load_pins [list [input_pin $tap_input] [get_pins [pin_name $partition_pin]]] \
+    set leaf [insert_buffer -buffer_cell $tree_cell -load_pins [input_pin $tap_input] \
         -location [list [lindex $leaf_x $p] $trunk_y] -buffer_name clock_leaf$p -net_name clock_leaf$p]
-    lappend leaves $buffer
-    lappend tree_nets [output_net $buffer]
+    lappend tree_nets [output_net $leaf]
+    lappend columns_loads [list {*}[input_pin $leaf] {*}[get_pins [pin_name $partition_pin]]]
 }
 
-# Join the leaves pairwise up to the die centre
-# Level 2 sits between two leaves, level 1 between two level-2 nodes, and
-# the centre driver between the halves, so every path from the centre has
-# the same segments and the same cells.
-set level $leaves
+# Join the columns pairwise up to the die centre
+# Level 2 sits between two columns, level 1 between two level-2 nodes, and
+# the centre between the halves, so every path from the centre has the same
+# segments and the same cells. Each node has one driver for each side, so
+# no driver carries both branches of the wide wire.
+set level $columns_loads
 set positions $leaf_x
 set depth 3
 while {[llength $level] > 1} {
@@ -145,63 +146,72 @@ while {[llength $level] > 1} {
         set x [expr {($x0 + $x1) / 2.0}]
         # Repeat a long branch at equal steps, alike on both sides.
         set steps [expr {int(ceil(abs($x - $x0) / $line_step))}]
-        foreach child [list $left $right] child_x [list $x0 $x1] {
+        foreach loads [list $left $right] child_x [list $x0 $x1] {
             for {set i 1} {$i < $steps} {incr i} {
-                set child [insert_buffer -buffer_cell $tree_cell -load_pins [input_pin $child] \
+                set child [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
                     -location [list [expr {$child_x + ($x - $child_x) * $i / $steps}] $trunk_y] \
                     -buffer_name clock_repeat -net_name clock_repeat]
                 lappend tree_nets [output_net $child]
+                set loads [input_pin $child]
             }
-            if {$child_x == $x0} { set left $child } else { set right $child }
+            if {$child_x == $x0} { set left $loads } else { set right $loads }
         }
-        set buffer [insert_buffer -buffer_cell $tree_cell -load_pins [list [input_pin $left] [input_pin $right]] \
-            -location [list $x $trunk_y] -buffer_name clock_node$depth -net_name clock_branch$depth]
-        lappend tree_nets [output_net $buffer]
-        lappend next $buffer
+        set node_inputs {}
+        foreach loads [list $left $right] {
+            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
+                -location [list $x $trunk_y] -buffer_name clock_node$depth -net_name clock_branch$depth]
+            lappend tree_nets [output_net $buffer]
+            lappend node_inputs {*}[input_pin $buffer]
+        }
+        lappend next $node_inputs
         lappend next_positions $x
     }
     set level $next
     set positions $next_positions
 }
-set centre [lindex $level 0]
-lappend tree_nets [output_net $centre]
+set centre_inputs [lindex $level 0]
 
-# Run one line from the root to the centre driver
-# It drops along the west edge to the trunk and then runs east, with a
-# buffer every line_step microns.
+# Run one line from the root to the centre drivers
+# It runs east under the north edge and drops to the centre at the
+# channel between the middle partitions, with a buffer at the corner and
+# every line_step microns. Along the trunk strip the line shared the
+# channel with the west half of the tree, and the router took a branch
+# there down to M4 at single width.
 set drop [expr {abs($root_y - $trunk_y)}]
 set run [expr {abs($centre_x - $root_x)}]
+set run_stages [expr {max(1, int(ceil($run / $line_step)))}]
+set drop_stages [expr {max(1, int(ceil($drop / $line_step)))}]
+set points {}
+for {set i 1} {$i < $drop_stages} {incr i} {
+    lappend points [list $centre_x [expr {$trunk_y + ($root_y - $trunk_y) * $i / $drop_stages}]]
+}
+for {set i $run_stages} {$i >= 1} {incr i -1} {
+    lappend points [list [expr {$root_x + ($centre_x - $root_x) * $i / $run_stages}] $root_y]
+}
 set length [expr {$drop + $run}]
-set stages [expr {max(1, int(ceil($length / $line_step)))}]
-set load $centre
-for {set i [expr {$stages - 1}]} {$i >= 1} {incr i -1} {
-    set along [expr {$length * $i / $stages}]
-    if {$along <= $drop} {
-        set point [list $root_x [expr {$root_y - ($root_y > $trunk_y ? 1 : -1) * $along}]]
-    } else {
-        set point [list [expr {$root_x + ($along - $drop)}] $trunk_y]
-    }
-    set load [insert_buffer -buffer_cell $tree_cell -load_pins [input_pin $load] -location $point \
+set stages [expr {$run_stages + $drop_stages}]
+set loads $centre_inputs
+foreach point $points {
+    set load [insert_buffer -buffer_cell $trunk_cell -load_pins $loads -location $point \
         -buffer_name clock_line -net_name clock_line]
     lappend tree_nets [output_net $load]
+    set loads [input_pin $load]
 }
 
 # Buffer the root cell's output at once
 # The root is a small mux cell, too weak to drive a whole line stage.
-set load [insert_buffer -buffer_cell $tree_cell -load_pins [input_pin $load] -location [list $root_x $root_y] \
+set load [insert_buffer -buffer_cell $trunk_cell -load_pins $loads -location [list $root_x $root_y] \
     -buffer_name clock_line -net_name clock_line]
 lappend tree_nets [output_net $load]
 lappend tree_nets [$root_net getName]
 puts "clock_tree: line of [format %.0f $length] um in $stages stages, [llength $tree_nets] trunk nets"
 
-# Route the trunk at six times the width and twice the spacing
-# The path from the corner to the farthest partition is about 1,330 um of
-# trunk whatever the tree, and its wire resistance sets the insertion. On
-# placement estimates the partition pins saw 441 ps at SS at double width
-# with repeaters every 210 um, and 343 ps at six times the width with
-# repeaters every 400 um; the routed trunk did not keep the width.
+# Route the trunk at 0.16 um on M6 and M7
+# Use a width from the layers' width table (0.032, 0.16, 0.288 um and up).
+# The router writes a wire of any other width as taper, at single width,
+# so a rule of six times the width extracted at about 12 ohm/um.
 if {[[ord::get_db_tech] findNonDefaultRule clock_trunk] eq "NULL" && [$block findNonDefaultRule clock_trunk] eq "NULL"} {
-    create_ndr -name clock_trunk -width *6 -spacing *2
+    create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 }
 foreach name $tree_nets {
     assign_ndr -ndr clock_trunk -net $name
