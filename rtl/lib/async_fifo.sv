@@ -64,7 +64,7 @@ module async_fifo #(
     .reset_in_n (wr_rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (coupling_scan),
+    .scan_in    (read_gray[3]),
     .rst_n      (read_coupled_n),
     .release_n  (read_coupled_release_n),
     .scan_out   (scan_out)
@@ -82,10 +82,15 @@ module async_fifo #(
   assign write_binary_next = write_binary + {3'd0, push};
 
   // Clear the pointers at once, so that the other side never samples a stale one
+  // The library has no scan flip-flop with a clear, so the pointers shift
+  // through a multiplexer. Their clears come from reset synchronizers, which
+  // hold them inactive in test mode.
   always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
     if (!wr_side_rst_n) begin
       write_binary <= 4'd0;
       write_gray <= 4'd0;
+    end else if (scan_en) begin
+      {write_gray, write_binary} <= {write_gray[2:0], write_binary, coupling_scan};
     end else begin
       write_binary <= write_binary_next;
       write_gray <= write_binary_next ^ (write_binary_next >> 1);
@@ -126,6 +131,8 @@ module async_fifo #(
     if (!rd_side_rst_n) begin
       read_binary <= 4'd0;
       read_gray <= 4'd0;
+    end else if (scan_en) begin
+      {read_gray, read_binary} <= {read_gray[2:0], read_binary, write_gray[3]};
     end else begin
       read_binary <= read_binary_next;
       read_gray <= read_binary_next ^ (read_binary_next >> 1);

@@ -41,6 +41,7 @@ module framer_interface (
   localparam int CHUNK_WIDTH = 5 + 6 + 256;
 
   logic                   ingress_scan;
+  logic                   egress_scan;
   logic                   line_open_synced;
   logic                   chunk_valid;
   logic [CHUNK_WIDTH-1:0] chunk;
@@ -71,9 +72,13 @@ module framer_interface (
   // Register the framer input
   // Clear the valid with the FIFO pointers, because the write side enters reset
   // at once and a chunk kept until the next edge would find no room.
+  // The handshake flip-flops below shift through a multiplexer, because the
+  // library has no scan flip-flop with a clear.
   always_ff @(posedge line_clk or negedge ingress_line_rst_n) begin
     if (!ingress_line_rst_n) begin
       chunk_valid <= 1'b0;
+    end else if (scan_en) begin
+      chunk_valid <= egress_scan;
     end else begin
       chunk_valid <= fr_in_valid & fr_in_ready;
     end
@@ -91,6 +96,8 @@ module framer_interface (
   always_ff @(posedge line_clk or negedge ingress_line_release_n) begin
     if (!ingress_line_release_n) begin
       fr_in_ready <= 1'b0;
+    end else if (scan_en) begin
+      fr_in_ready <= chunk_valid;
     end else begin
       fr_in_ready <= line_open_synced & (ingress_pending <= 4'd6);
     end
@@ -140,7 +147,7 @@ module framer_interface (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (ingress_scan),
-    .scan_out          (scan_out),
+    .scan_out          (egress_scan),
     .wr_valid          (out_valid),
     .wr_ready          (out_ready),
     .wr_data           ({out_trib, out_count, out_data}),
@@ -162,6 +169,8 @@ module framer_interface (
   always_ff @(posedge line_clk or negedge egress_line_release_n) begin
     if (!egress_line_release_n) begin
       fr_out_valid <= 1'b0;
+    end else if (scan_en) begin
+      fr_out_valid <= fr_in_ready;
     end else begin
       fr_out_valid <= egress_read_valid | (fr_out_valid & ~fr_out_ready);
     end
@@ -181,10 +190,14 @@ module framer_interface (
   always_ff @(posedge line_clk or negedge line_reset_n) begin
     if (!line_reset_n) begin
       line_idle <= 1'b1;
+    end else if (scan_en) begin
+      line_idle <= fr_out_valid;
     end else begin
       line_idle <= ~line_open_synced & ~fr_in_ready & ~chunk_valid & ~fr_out_valid & egress_empty_line;
     end
   end
+
+  assign scan_out = line_idle;
 
   // Check that a registered chunk always finds room
   always_ff @(posedge line_clk) begin

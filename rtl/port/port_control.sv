@@ -34,7 +34,10 @@ module port_control #(
   input  logic         ingress_empty,
   input  logic         egress_empty,
   output logic         egress_stop,
-  output logic         egress_discard
+  output logic         egress_discard,
+  input  logic         scan_en,
+  input  logic         scan_in,
+  output logic         scan_out
 );
 
   typedef enum logic [2:0] {
@@ -107,13 +110,19 @@ module port_control #(
   end
 
   // Ready clears with the reset and rises in the cycle where the domain leaves it
+  // It shifts through a multiplexer, because the library has no scan
+  // flip-flop with a clear.
   always_ff @(posedge clk or negedge release_n) begin
     if (!release_n) begin
       cfg_ready <= 1'b0;
+    end else if (scan_en) begin
+      cfg_ready <= scan_in;
     end else begin
       cfg_ready <= ~pending_next;
     end
   end
+
+  assign scan_out = cfg_ready;
 
   // Hold new chunks of a tributary while its map write waits
   for (genvar t = 0; t < 32; t++) begin : g_hold

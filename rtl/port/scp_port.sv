@@ -91,6 +91,9 @@ module scp_port #(
   logic         cell_drop;
   logic         mux_scan;
   logic         framer_scan;
+  logic         control_scan;
+  logic         ingress_scan;
+  logic         egress_scan;
   logic         reset_scan_tail;
 
   // Line clock mux
@@ -152,7 +155,9 @@ module scp_port #(
   );
 
   // Reset synchronizers
-  // The segment ends at reset_scan_tail, where the stitcher starts scan chain 0.
+  // They close the RTL scan segment, which runs from scan_in[0] through the
+  // line clock mux, the framer interface and the core handshakes. The
+  // segment ends at reset_scan_tail, where the stitcher starts scan chain 0.
   port_reset u_port_reset (
     .core_clk           (core_clk),
     .line_clk           (line_clk),
@@ -161,7 +166,7 @@ module scp_port #(
     .line_clock_running (line_clock_running),
     .test_mode          (test_mode),
     .scan_en            (scan_en),
-    .scan_in            (framer_scan),
+    .scan_in            (egress_scan),
     .scan_out           (reset_scan_tail),
     .core_reset_n       (core_reset_n),
     .core_release_n     (core_release_n),
@@ -202,7 +207,10 @@ module scp_port #(
     .ingress_empty    (ingress_empty),
     .egress_empty     (egress_empty),
     .egress_stop      (egress_stop),
-    .egress_discard   (egress_discard)
+    .egress_discard   (egress_discard),
+    .scan_en          (scan_en),
+    .scan_in          (framer_scan),
+    .scan_out         (control_scan)
   );
 
   assign flush = ~line_reset_core_n;
@@ -234,7 +242,10 @@ module scp_port #(
     .cell_out_valid (cell_out_valid),
     .cell_out_last  (cell_out_last),
     .cell_out_data  (cell_out_data),
-    .cell_out_ready (cell_out_ready)
+    .cell_out_ready (cell_out_ready),
+    .scan_en        (scan_en),
+    .scan_in        (control_scan),
+    .scan_out       (ingress_scan)
   );
 
   egress_core #(
@@ -261,7 +272,10 @@ module scp_port #(
     .out_trib      (out_trib),
     .out_count     (out_count),
     .out_data      (out_data),
-    .cell_drop     (cell_drop)
+    .cell_drop     (cell_drop),
+    .scan_en       (scan_en),
+    .scan_in       (ingress_scan),
+    .scan_out      (egress_scan)
   );
 
   // Chains are stitched after synthesis

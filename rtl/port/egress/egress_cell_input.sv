@@ -17,7 +17,10 @@ module egress_cell_input (
   output logic [1:0]   run_last,
   output logic [19:0]  run_trib,
   output logic [15:0]  run_fill,
-  output logic [23:0]  run_offset
+  output logic [23:0]  run_offset,
+  input  logic         scan_en,
+  input  logic         scan_in,
+  output logic         scan_out
 );
 
   // Two cell buffers, one filled while the lanes split the other
@@ -121,13 +124,19 @@ module egress_cell_input (
   end
 
   // Ready clears with the reset and rises in the cycle where the domain leaves it
+  // It shifts through a multiplexer, because the library has no scan
+  // flip-flop with a clear.
   always_ff @(posedge clk or negedge release_n) begin
     if (!release_n) begin
       ready_q <= 1'b0;
+    end else if (scan_en) begin
+      ready_q <= scan_in;
     end else begin
       ready_q <= assembling_next | ~full_next[flush ? 1'b0 : fill_index_next];
     end
   end
+
+  assign scan_out = ready_q;
 
   // Beat data and the parsed header
   always_ff @(posedge clk) begin

@@ -24,7 +24,10 @@ module egress_core #(
   output logic [4:0]   out_trib,
   output logic [5:0]   out_count,
   output logic [255:0] out_data,
-  output logic         cell_drop
+  output logic         cell_drop,
+  input  logic         scan_en,
+  input  logic         scan_in,
+  output logic         scan_out
 );
 
   logic          flush_q;
@@ -89,7 +92,10 @@ module egress_core #(
     .run_last      (run_last),
     .run_trib      (run_trib),
     .run_fill      (run_fill),
-    .run_offset    (run_offset)
+    .run_offset    (run_offset),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
   );
 
   egress_slot_control #(

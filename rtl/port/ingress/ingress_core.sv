@@ -27,7 +27,10 @@ module ingress_core #(
   output logic         cell_out_valid,
   output logic         cell_out_last,
   output logic [287:0] cell_out_data,
-  input  logic         cell_out_ready
+  input  logic         cell_out_ready,
+  input  logic         scan_en,
+  input  logic         scan_in,
+  output logic         scan_out
 );
 
   localparam int META = 36;
@@ -225,7 +228,10 @@ module ingress_core #(
     .cell_out_valid (cell_out_valid),
     .cell_out_last  (cell_out_last),
     .cell_out_data  (cell_out_data),
-    .cell_out_ready (cell_out_ready)
+    .cell_out_ready (cell_out_ready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
   );
 
 endmodule

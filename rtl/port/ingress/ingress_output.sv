@@ -14,7 +14,10 @@ module ingress_output (
   output logic         cell_out_valid,
   output logic         cell_out_last,
   output logic [287:0] cell_out_data,
-  input  logic         cell_out_ready
+  input  logic         cell_out_ready,
+  input  logic         scan_en,
+  input  logic         scan_in,
+  output logic         scan_out
 );
 
   logic [511:0] payload;
@@ -74,11 +77,16 @@ module ingress_output (
   end
 
   // A flush drops a cell that has not started and lets a started one finish.
-  // A core reset drops the valid at once, even a started cell's.
+  // A core reset drops the valid at once, even a started cell's. Both
+  // flip-flops shift through a multiplexer, because the library has no scan
+  // flip-flop with a clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_out_valid <= 1'b0;
       cell_out_last <= 1'b0;
+    end else if (scan_en) begin
+      cell_out_valid <= scan_in;
+      cell_out_last <= cell_out_valid;
     end else if (load) begin
       cell_out_valid <= 1'b1;
       cell_out_last <= 1'b0;
@@ -91,5 +99,7 @@ module ingress_output (
       cell_out_valid <= 1'b0;
     end
   end
+
+  assign scan_out = cell_out_last;
 
 endmodule

@@ -24,7 +24,10 @@ module egress_core #(
   output logic [4:0]   out_trib,
   output logic [5:0]   out_count,
   output logic [255:0] out_data,
-  output logic         cell_drop
+  output logic         cell_drop,
+  input  logic         scan_en,
+  input  logic         scan_in,
+  output logic         scan_out
 );
 
   logic [266:0] queue [4];
@@ -63,5 +66,8 @@ module egress_core #(
   assign egf_wdata = '0;
   assign egf_ren = '0;
   assign egf_raddr = '0;
+
+  // Pass the scan segment through
+  assign scan_out = scan_in;
 
 endmodule

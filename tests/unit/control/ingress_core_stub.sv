@@ -27,7 +27,10 @@ module ingress_core #(
   output logic         cell_out_valid,
   output logic         cell_out_last,
   output logic [287:0] cell_out_data,
-  input  logic         cell_out_ready
+  input  logic         cell_out_ready,
+  input  logic         scan_en,
+  input  logic         scan_in,
+  output logic         scan_out
 );
 
   // Take one chunk at a time and pass it on as a one-beat cell
@@ -63,5 +66,8 @@ module ingress_core #(
   assign stg_wdata = '0;
   assign stg_ren = 1'b0;
   assign stg_raddr = '0;
+
+  // Pass the scan segment through
+  assign scan_out = scan_in;
 
 endmodule

@@ -88,7 +88,10 @@ module remap_tb;
     .ingress_empty    (1'b1),
     .egress_empty     (1'b1),
     .egress_stop      (egress_stop),
-    .egress_discard   (egress_discard)
+    .egress_discard   (egress_discard),
+    .scan_en          (1'b0),
+    .scan_in          (1'b0),
+    .scan_out         ()
   );
 
   // Assert the resets just after time 0 so that every asynchronous input sees an edge

@@ -4,7 +4,10 @@
 
 module reset_scan_tb;
 
-  localparam int SEGMENT = 18;
+  // Reset synchronizers, crossing FIFO pointers and the framer and
+  // configuration handshakes. The ingress and egress stand-ins pass the
+  // segment through without a flip-flop.
+  localparam int SEGMENT = 55;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -107,7 +110,7 @@ module reset_scan_tb;
     broken = $test$plusargs("break");
     errors = 0;
     pattern = {$urandom, $urandom};
-    $display("reset_scan_tb: seed %0d, shifting %h through the reset segment", seed, pattern);
+    $display("reset_scan_tb: seed %0d, shifting %h through the RTL scan segment", seed, pattern);
     if (broken) begin
       $display("reset_scan_tb: one synchronizer stage taken out of the segment");
       force dut.u_port_reset.u_line_reset_core_sync.first_d = dut.u_port_reset.u_line_reset_core_sync.scan_in;

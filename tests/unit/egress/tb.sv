@@ -64,7 +64,10 @@ module tb;
     .out_trib      (out_trib),
     .out_count     (out_count),
     .out_data      (out_data),
-    .cell_drop     (cell_drop)
+    .cell_drop     (cell_drop),
+    .scan_en       (1'b0),
+    .scan_in       (1'b0),
+    .scan_out      ()
   );
 
   // Egress memory of two banks of two macros

@@ -61,7 +61,10 @@ module tb #(
     .cell_out_valid (cell_out_valid),
     .cell_out_last  (cell_out_last),
     .cell_out_data  (cell_out_data),
-    .cell_out_ready (cell_out_ready)
+    .cell_out_ready (cell_out_ready),
+    .scan_en        (1'b0),
+    .scan_in        (1'b0),
+    .scan_out       ()
   );
 
   // Staging memory: four macros side by side
