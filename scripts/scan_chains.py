@@ -130,15 +130,19 @@ class Tracer:
                 inverse = None if next_state is None else 1 - next_state
                 return output.evaluate({state: next_state, state_inverse: inverse})
 
-        # The path input is the one unknown input that alone sets the output
+        # The path input is the one unknown input net that alone sets the output
+        # Synthesis can tie one net to several pins of a cell (A2 and A3 of an
+        # AO32, say), so the pins on one net are set together.
         found = []
+        unknown = {}
         for candidate, value in inputs.items():
-            if value is not None:
-                continue
-            low = function(dict(inputs, **{candidate: 0}))
-            high = function(dict(inputs, **{candidate: 1}))
+            if value is None:
+                unknown.setdefault(pins[candidate], []).append(candidate)
+        for candidates in unknown.values():
+            low = function(dict(inputs, **{pin: 0 for pin in candidates}))
+            high = function(dict(inputs, **{pin: 1 for pin in candidates}))
             if low is not None and high is not None and low != high:
-                found.append((candidate, low == 1))
+                found.append((candidates[0], low == 1))
         if len(found) != 1:
             held = ", ".join(f"{p}={v}" for p, v in sorted(inputs.items()) if v is not None)
             raise ChainError(f"{name} ({master}) passes {'no' if not found else 'more than one'} "
@@ -286,9 +290,13 @@ def main():
     other = set(on_chains) - scan_registers
     print(f"scan_chains: {len(on_chains)} registers on {len(chains)} chains, "
           f"{len(other)} of them without a scan input")
+
+    # Every register must be on a chain, scan flip-flop or not
     unscanned = sorted(registers(netlist, cells, blocks, False) - set(on_chains))
-    if unscanned:
-        print(f"scan_chains: note: {len(unscanned)} registers on no chain, such as {unscanned[0]}")
+    print(f"scan_chains: {len(unscanned)} registers on no chain")
+    if unscanned and not failed:
+        print(f"scan_chains: FAIL: {len(unscanned)} registers on no chain, such as {unscanned[0]}")
+        failed += 1
 
     # Compare the top's flip-flops with the stitch listing
     if args.stitch_list:
