@@ -64,7 +64,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCP_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(SCP_ROOT)/flow/scripts/place_repair.tcl
 export SCAN_CHAINS = 4
 export SCAN_BUFFER = BUFx2_ASAP7_75t_L
-# Chain 0 starts behind the reset synchronizers, which the RTL chains from scan_in[0].
+# Chain 0 starts behind the RTL's own scan segment, which runs from
+# scan_in[0] through every flip-flop with an asynchronous clear or preset
+# and ends at the line reset synchronizer.
 export SCAN_SEGMENT_TAILS = 0 u_port_reset.u_line_reset_sync.u_second/QN
 
 # Clock tree
