@@ -53,9 +53,10 @@ Test
 
 Scan uses 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the
 west edge, shifted on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1.
-The chains invert, because the scan flip-flops of the library have only an
-inverted output, so the pattern generator must allow for the parity of each
-chain, which the scan report gives.
+Every flip-flop of the block is on a chain. The chains invert, because the
+scan flip-flops of the library have only an inverted output, so the pattern
+generator must allow for the parity of each chain, which the scan report
+gives.
 
 Power
 -----

@@ -560,9 +560,11 @@ With ``test_mode`` at 1, ``scan_clk`` drives the core clock net at the top,
 and in each partition test clock muxes put the partition's ``core_clk`` on
 the ``line_a_clk`` and ``line_b_clk`` nets, so every flip-flop shifts on
 one clock. Every clock gate has its test enable tied to ``test_mode``. The
-reset synchronizers hold their outputs inactive. Top chain c runs from
-``scan_in[c]`` through chains 2j and 2j+1 of partition c/2 (j = c mod 2) and
-then through a share of the top's own flip-flops to ``scan_out[c]``. In
+reset synchronizers hold their outputs inactive, so no flip-flop is cleared
+or preset during a test, and every flip-flop is on a chain. Top chain c
+runs from ``scan_in[c]`` through chains 2j and 2j+1 of partition c/2
+(j = c mod 2) and then through a share of the top's own flip-flops to
+``scan_out[c]``. In
 functional operation ``test_mode`` and ``scan_en`` must both be 0; the scan
 ports then have no effect. ``scan_out`` is 0 in the RTL, where the chains
 are not yet stitched.

@@ -189,15 +189,65 @@ domain that uses them. A reset synchronizer is two ``DFFASRHQNx1`` cells
 behind the wrapper ``reset_sync``: it asserts asynchronously, so a domain
 enters reset even with its clock stopped, and releases after two edges. Its
 reset input is held inactive by ``test_mode``, and it is scanned through a
-multiplexer. Other flip-flops reset synchronously from it, except
-``fr_in_ready`` and ``fr_out_valid``, which clear asynchronously. The mux
-enables reset closed, and the ``line_clk`` domain releases two ``line_clk``
-edges after the mux has opened (review item R6).
+multiplexer. Other flip-flops reset synchronously from it, except the
+crossing FIFO pointers and the port handshake flip-flops, which clear
+asynchronously (see Scan). The mux enables reset closed, and the
+``line_clk`` domain releases two ``line_clk`` edges after the mux has
+opened (review item R6).
 
 The two sides of a crossing FIFO reset together. Each side's reset is its
 own OR the other side's, carried by a synchronizer, and each side releases
 only after it has seen the other side released (R5). What a reset of each
 domain alone does is given in the Interface document.
+
+Scan
+~~~~
+
+Every flip-flop of both levels is on a scan chain. Plain flip-flops are
+swapped for the library's scan flip-flops after the floorplan and stitched
+by location after the first global placement. The library has no scan
+flip-flop with an asynchronous clear or preset, so each flip-flop that has
+one gets a multiplexer in front of D in the RTL, where ``scan_en`` selects
+the scan input, and the RTL joins these flip-flops into a scan segment of
+its own. Their clears and presets all come from reset synchronizer outputs,
+which ``test_mode`` holds inactive.
+
+In a partition the segment starts at ``scan_in[0]`` and holds 58
+flip-flops in the order of the table. The stitcher continues chain 0 from
+its last stage, ``u_port_reset.u_line_reset_sync.u_second``, so the chain
+never ends on a synchronizer's first stage. Inside a reset synchronizer the
+first stage always shifts straight into the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flip-flops
+     - functional clock
+   * - line clock mux reset synchronizers
+     - 4
+     - ``line_a_clk``, ``line_b_clk``
+   * - ingress crossing FIFO: reset coupling, write pointer, read pointer
+       (binary and Gray), reset coupling
+     - 20
+     - ``line_clk``, then ``core_clk``
+   * - egress crossing FIFO, in the same order
+     - 20
+     - ``core_clk``, then ``line_clk``
+   * - ``chunk_valid``, ``fr_in_ready``, ``fr_out_valid``, ``line_idle``
+     - 4
+     - ``line_clk``
+   * - ``cfg_ready``, ``cell_out_valid``, ``cell_out_last``,
+       ``cell_in_ready``
+     - 4
+     - ``core_clk``
+   * - port reset synchronizers
+     - 6
+     - ``core_clk``, ``line_clk``
+
+In ``shift`` every clock of the segment is the partition's ``core_clk``
+pin. In the functional modes ``scan_en`` is 0, and the multiplexers pass
+the functional next state.
 
 Floorplan
 ---------
