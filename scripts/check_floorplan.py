@@ -186,11 +186,11 @@ def trace_chains(design, chains, tails):
                         master = components.get(inst, ("",))[0]
                         if master.startswith("SDF") and pin == "SI":
                             found.append((inst, pin, parity))
-                        elif pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                        elif pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")):
                             out = driver_of_pin.get((inst, "Y"))
                             if out and out not in visited:
                                 visited.add(out)
-                                following.append((out, parity + master.startswith("INV")))
+                                following.append((out, parity + master.startswith(("INV", "CKINV"))))
                 frontier = following
                 if not frontier:
                     break
