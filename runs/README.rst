@@ -109,3 +109,13 @@ commit of its inputs.
      - 0
      - 248,154
      - 185,685
+   * - `Partition full scan <port-full-scan.rst>`_
+     - partition
+     - detailed route, views; every flip-flop on a chain, scan shift of both levels
+     - +16.9
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 16,098
+     - 102,379
