@@ -191,6 +191,51 @@ bounded paths (+51.3 ps there). The floorplan check passes all 11 items
 on the new placement. The cause of the routed misses has not been traced
 further.
 
+Flat timing across the hierarchy (``make check-flat-timing
+check-clocks``) misses more than before at SS, and now meets hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - top route
+     - after
+   * - core_clk setup, SS
+     - -32.0 (4,634 ends)
+     - -79.5 (4,611 ends)
+   * - line_a_clk setup, SS
+     - -29.7 (about 35 ends a partition)
+     - -92.4 (141 to 153 ends a partition)
+   * - asynchronous, SS
+     - -95.4 (19 ends)
+     - -267.5 (30 ends)
+   * - bounded paths, SS (shift)
+     - -87.0
+     - -270.5 (6 ends)
+   * - core_clk and scan_clk hold, FF
+     - -13.4, -6.4
+     - +4.9, +4.9
+   * - core_clk insertion and skew, SS
+     - 748.6, 82.8
+     - 734.2, 68.6
+   * - line_clk insertion and skew, SS
+     - 230.9, 22.0
+     - 231.8, 9.9
+
+The line_a_clk misses start at ``fr<p>_out_ready``, which the top now
+passes through seven hold buffers (about 300 ps) before the partition's
+own fan-out to the ``fr_out`` data enables:
+
+.. code-block:: text
+
+   Startpoint: fr0_out_ready (input port clocked by line_a_clk_0)
+   Endpoint: u_port0/u_framer_interface.fr_out_count[2]$_DFFE_PP_
+     470.6 input external delay, 1007.9 at the partition pin, 1405.5 arrival
+     1316.3 required, -89.2 slack
+
+The SLVT share is 14.9% in the partition and 11.7% at the top, and the
+early sign-off of the placed partition passes (lock, placement,
+constrained, exceptions, sdc).
+
 Not rerun on these layouts: the whole sign-off run of the partition, the
-flat timing and clock checks across the hierarchy, and the equivalence of
-the routed top.
+top's IR drop, and the equivalence of the routed top.

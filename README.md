@@ -20,14 +20,13 @@ and the top with 0 router violations, hold met at SS and FF and setup
 full-scan partition (3.9 ps short on ten before). The top's whole sign-off
 run has not been made. The table gives each target against its measured
 figure and the run that made it. The partition's figures come from its
-layout at commit 83e80ad (second sign-off run). The scan figures, and the
-top's routed setup, hold and cell counts, come from both levels rebuilt
-with every flip-flop on a chain
-([partition full scan](runs/port-full-scan.rst)). The top's other figures,
-the picture above and the flat checks come from the layout built from
-commit cc141d9 ([top route](runs/top-route.rst)). Neither the partition's
-sign-off run nor the flat checks have been repeated on the rebuilt
-layouts.
+layout at commit 83e80ad (second sign-off run). The scan figures, the
+top's routed setup, hold and cell counts, and the flat checks come from
+both levels rebuilt with every flip-flop on a chain
+([partition full scan](runs/port-full-scan.rst)). The top's other figures
+and the picture above come from the layout built from commit cc141d9
+([top route](runs/top-route.rst)). The partition's sign-off run has not
+been repeated on the rebuilt layout.
 
 ## Targets and results
 
@@ -36,7 +35,7 @@ layouts.
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | routed: WNS +11.0 ps (flow), +18.2 ps (sign-off); slack check passes in all modes and corners | [partition sign-off 2](runs/port-signoff-2.rst) |
 | core clock setup, top | as above | routed, extracted: WNS -79.5 ps on 252 endpoints, asynchronous -73.4 ps (listed; -3.9 ps on 10 endpoints before the full-scan rebuild); placed: +61.3 ps | [partition full scan](runs/port-full-scan.rst), [top route](runs/top-route.rst) |
 | hold | 10 ps uncertainty, SS and FF | partition: +6.4 ps at FF (sign-off); top routed: +39.1 ps at SS, +9.2 ps at FF | [partition sign-off 2](runs/port-signoff-2.rst), [partition full scan](runs/port-full-scan.rst) |
-| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS core_clk setup -32.0 ps, line_a_clk -29.7 ps, asynchronous -95.4 ps; at FF core_clk hold -13.4 ps and shift hold -6.4 ps | [top route](runs/top-route.rst) |
+| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS core_clk setup -79.5 ps, line_a_clk -92.4 ps, asynchronous -267.5 ps, shift bounded paths -270.5 ps; hold met at SS and FF | [partition full scan](runs/port-full-scan.rst) |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
 | partition cells | about 32,000 | 87,535 synthesized, 102,554 routed | [partition sign-off 2](runs/port-signoff-2.rst) |
@@ -44,10 +43,10 @@ layouts.
 | die | about 4:1 | 1,270.08 x 317.52 um (4.0:1) | [top placement](runs/top-place.rst) |
 | partition starting utilization | 60% | 60% (147.1 x 170.1 um) | [partition placement](runs/port-place.rst) |
 | channels between partitions | 12 um or less | 11.97 um | [partition full scan](runs/port-full-scan.rst) |
-| core clock insertion, skew, flat | 650 ps, 120 ps | 748.6 ps, skew 82.8 ps, flat at SS (insertion missed, listed) | [top route](runs/top-route.rst) |
+| core clock insertion, skew, flat | 650 ps, 120 ps | 734.2 ps, skew 68.6 ps, flat at SS (insertion missed, listed) | [partition full scan](runs/port-full-scan.rst) |
 | core clock insertion in a partition | 230 ps at SS (the partition's share) | 268.4 ps, spread 59.9 ps (missed, listed) | [partition sign-off 2](runs/port-signoff-2.rst) |
-| line clock insertion, skew | 400 ps, 60 ps | 229.3 ps (200G), 230.9 ps (100G), skew 22.0 ps, flat at SS | [top route](runs/top-route.rst) |
-| SLVT share | 25% of cells a level | 13.0% partition, 19.4% top (routed, clock network included) | [top route](runs/top-route.rst) |
+| line clock insertion, skew | 400 ps, 60 ps | 231.8 ps, skew 9.9 ps in both positions, flat at SS | [partition full scan](runs/port-full-scan.rst) |
+| SLVT share | 25% of cells a level | 14.9% partition, 11.7% top (routed, clock network included) | [partition full scan](runs/port-full-scan.rst) |
 | scan chains | every flip-flop on a chain, every chain shifts | 0 flip-flops off the chains at either level; 4 partition chains of 5,438 to 5,496 and 16 top chains of 13,294 to 13,363 flip-flops all shift a pattern through | [partition full scan](runs/port-full-scan.rst) |
 | static IR drop | 1.0% partition, 2.0% top | partition: sign-off ir check passes, fed at its M6 pin shapes; top: 16.6% (VDD) and 16.0% (VSS) at the memories, fed at points that stand for the chip's M8 mesh (missed, listed) | [partition sign-off 2](runs/port-signoff-2.rst) |
 
@@ -82,8 +81,8 @@ in `signoff/pending` with their figures):
   check alone was stopped after two.
 - The top's routed setup (-79.5 ps on 252 endpoints, worst the status
   copies between plane slices 2 and 1, and -73.4 ps from core_rst_n to
-  plane slice 3's reset synchronizer) and the flat
-  core_clk insertion of about 750 ps against 650 ps. The trunk from the
+  plane slice 3's reset synchronizer) and the flat core_clk insertion of
+  about 734 ps against 650 ps. The trunk from the
   northwest corner runs 1,330 um to the farthest partition on a die that
   the partition's size set 1.6 times wider than planned, and the routed
   trunk extracts at single width though it carries a wider rule.
