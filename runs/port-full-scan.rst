@@ -109,6 +109,12 @@ and three hold buffers deep:
 
 The die grew by one site, since it is sized from the synthesized area.
 
+The sign-off command's structure, electrical and slack checks pass on the
+routed partition (``--only structure,slack,electrical,clocks``): worst
+setup +12.8 ps at SS (+18.2 ps in the second sign-off run), worst hold
++4.5 ps at FF in shift (+6.4 ps there). Its clocks check had not finished
+after 50 minutes and was stopped, so it is not judged here.
+
 The routed netlist is proved equal to the RTL with scan held off
 (``make scp_port-equivalence-routed``, EQUIVALENT in 22 s), and the
 sign-off command's crossings check passes on this layout (9 of 9 items).

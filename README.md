@@ -19,32 +19,32 @@ and the top with 0 router violations, hold met at SS and FF and setup
 79.5 ps short at SS on 252 endpoints of its own logic, once rebuilt on the
 full-scan partition (3.9 ps short on ten before). The top's whole sign-off
 run has not been made. The table gives each target against its measured
-figure and the run that made it. The partition's figures come from its
-layout at commit 83e80ad (second sign-off run). The scan figures, the
-top's routed setup, hold and cell counts, and the flat checks come from
-both levels rebuilt with every flip-flop on a chain
-([partition full scan](runs/port-full-scan.rst)). The top's other figures
-and the picture above come from the layout built from commit cc141d9
-([top route](runs/top-route.rst)). The partition's sign-off run has not
-been repeated on the rebuilt layout.
+figure and the run that made it. The scan figures, the partition's routed
+timing, cells and clock tree, the top's routed setup, hold and cells, and
+the flat checks come from both levels rebuilt with every flip-flop on a
+chain ([partition full scan](runs/port-full-scan.rst)). The partition's
+IR drop and its whole sign-off run come from its layout at commit 83e80ad
+(second sign-off run), and the top's other figures and the picture above
+from the layout built from commit cc141d9
+([top route](runs/top-route.rst)).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | routed: WNS +11.0 ps (flow), +18.2 ps (sign-off); slack check passes in all modes and corners | [partition sign-off 2](runs/port-signoff-2.rst) |
+| core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | routed: WNS +16.9 ps (flow), +12.8 ps (sign-off); slack check passes in all modes and corners | [partition full scan](runs/port-full-scan.rst) |
 | core clock setup, top | as above | routed, extracted: WNS -79.5 ps on 252 endpoints, asynchronous -73.4 ps (listed; -3.9 ps on 10 endpoints before the full-scan rebuild); placed: +61.3 ps | [partition full scan](runs/port-full-scan.rst), [top route](runs/top-route.rst) |
-| hold | 10 ps uncertainty, SS and FF | partition: +6.4 ps at FF (sign-off); top routed: +39.1 ps at SS, +9.2 ps at FF | [partition sign-off 2](runs/port-signoff-2.rst), [partition full scan](runs/port-full-scan.rst) |
+| hold | 10 ps uncertainty, SS and FF | partition: +4.5 ps at FF (sign-off); top routed: +39.1 ps at SS, +9.2 ps at FF | [partition full scan](runs/port-full-scan.rst) |
 | flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS core_clk setup -79.5 ps, line_a_clk -92.4 ps, asynchronous -267.5 ps, shift bounded paths -270.5 ps; hold met at SS and FF | [partition full scan](runs/port-full-scan.rst) |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
-| partition cells | about 32,000 | 87,535 synthesized, 102,554 routed | [partition sign-off 2](runs/port-signoff-2.rst) |
+| partition cells | about 32,000 | 87,779 synthesized, 102,379 routed | [partition full scan](runs/port-full-scan.rst) |
 | top cells | about 35,000 | 73,929 synthesized, 189,713 routed (111,786 buffers) | [partition full scan](runs/port-full-scan.rst) |
 | die | about 4:1 | 1,270.08 x 317.52 um (4.0:1) | [top placement](runs/top-place.rst) |
 | partition starting utilization | 60% | 60% (147.1 x 170.1 um) | [partition placement](runs/port-place.rst) |
 | channels between partitions | 12 um or less | 11.97 um | [partition full scan](runs/port-full-scan.rst) |
 | core clock insertion, skew, flat | 650 ps, 120 ps | 734.2 ps, skew 68.6 ps, flat at SS (insertion missed, listed) | [partition full scan](runs/port-full-scan.rst) |
-| core clock insertion in a partition | 230 ps at SS (the partition's share) | 268.4 ps, spread 59.9 ps (missed, listed) | [partition sign-off 2](runs/port-signoff-2.rst) |
+| core clock insertion in a partition | 230 ps at SS (the partition's share) | 253.8 ps, spread 65.2 ps (missed, listed) | [partition full scan](runs/port-full-scan.rst) |
 | line clock insertion, skew | 400 ps, 60 ps | 231.8 ps, skew 9.9 ps in both positions, flat at SS | [partition full scan](runs/port-full-scan.rst) |
 | SLVT share | 25% of cells a level | 14.9% partition, 11.7% top (routed, clock network included) | [partition full scan](runs/port-full-scan.rst) |
 | scan chains | every flip-flop on a chain, every chain shifts | 0 flip-flops off the chains at either level; 4 partition chains of 5,438 to 5,496 and 16 top chains of 13,294 to 13,363 flip-flops all shift a pattern through | [partition full scan](runs/port-full-scan.rst) |
@@ -91,7 +91,7 @@ in `signoff/pending` with their figures):
   draw about 477 mW of the top's 746 mW in the two macro rows.
 - The equivalence of the routed top's netlist to its RTL ends without a
   proof (4,504 registers, most of them clock gates, found no partner).
-- The partition's core_clk insertion (268.4 ps against its 230 ps share).
+- The partition's core_clk insertion (253.8 ps against its 230 ps share).
 - The mutant check cannot run: the sign-off command's mutant flow
   simulates a netlist that it misreads (`signoff/pending`, a `tool:` row).
 - `make signoff` has not been run whole, and the RTL freeze is not
