@@ -119,5 +119,8 @@ takes in through their M6 pin straps: the router's own solver, which
 spreads a block's current over all its pin shapes, read 3.7 mV there,
 and the sign-off's 15.8 mV. A reproduction with OpenROAD's solver on the
 sign-off's own database read 2.27% on VDD. The next step is more M7 over
-the partitions or wider M6 pin straps in the partition; neither has been
-run through the sign-off.
+the partitions or wider M6 pin straps in the partition. One trial gave
+the partitions' macro grid M7 straps of its own between the top's: the
+macro grid then took the place of the top's M7 over the partitions, and
+the flow's final report stopped with every partition cut off from the
+grid (PSM-0069). Neither change has been run through the sign-off.
