@@ -277,7 +277,7 @@ signoff: scp_port-final scp_port-views scp_port-routed-report scp_top-final scp_
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$check"; \
-	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory -k $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  tail -3 $(SIGNOFF_OUT)/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
