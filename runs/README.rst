@@ -139,3 +139,13 @@ commit of its inputs.
      - 0
      - 16,098
      - 102,379
+   * - `First make signoff <make-signoff-1.rst>`_
+     - both
+     - make signoff of 590cfc8: partition SIGNOFF OPEN (26 passed, mutants open); top run killed by the memory limit in the mutant check, structure FAIL before that
+     - +18.2 (partition)
+     - 0
+     - +6.4 (FF, partition)
+     - 0
+     - not reached at the top
+     - 16,163 (partition)
+     - 102,554 (partition)
