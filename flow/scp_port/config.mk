@@ -25,10 +25,13 @@ export SDC_FILE = $(SCP_ROOT)/constraints/scp_port/scp_port.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Floorplan
-# The die is sized from the synthesized area with scan at 60% and the
-# plan's 90 x 104 um aspect, so no utilization is given here.
+# The die was sized from the synthesized area with scan at 60% and the
+# plan's 90 x 104 um aspect, so no utilization is given here. Its core of
+# 146.016 x 169.02 um (die 147.096 x 170.1 um) is fixed from RTL freeze on,
+# so the top's floorplan stays as it is.
 export PORT_UTILIZATION = 0.60
 export PORT_ASPECT = 1.156
+export PORT_CORE_UM = 146.016 169.02
 export PRE_FLOORPLAN_TCL = $(FLOW_PORT_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SCP_ROOT)/flow/scripts/scan_swap.tcl
 export PDN_TCL = $(FLOW_PORT_DIR)/pdn.tcl

@@ -45,6 +45,13 @@ if {$width < $least_width} {
 }
 set height [expr {$core_area / $width}]
 
+# Keep the outline fixed at RTL freeze
+if {[info exists ::env(PORT_CORE_UM)] && $::env(PORT_CORE_UM) ne ""} {
+    lassign $::env(PORT_CORE_UM) width height
+    puts [format "floorplan: core fixed at %.3f x %.3f um, starting utilization %.1f%%" \
+        $width $height [expr {100.0 * $cell_area / ($width * $height)}]]
+}
+
 # Snap to whole sites and rows, with two rows of margin all round
 foreach lib [$db getLibs] {
     set found [$lib findSite $::env(PLACE_SITE)]
