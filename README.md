@@ -10,44 +10,44 @@ eight copies of one hardened port partition (`scp_port`) under a top level
 
 ![Top level routed](runs/scp_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS: the
-partition with 0 router violations and a whole sign-off run in which
-every check passed but the mutant check (a listed fault of the sign-off
-command), once two stale pending rows and a stale crossing entry were
-removed,
-and the top with 0 router violations and setup and hold met at SS and
-FF in its own routed report. The top's whole sign-off run has not been
-made. The table gives each target against its measured figure and the run
-that made it. The partition's figures come from its layout at commit
-83e80ad (second sign-off run), which the later commits rebuild unchanged.
-The top's figures and the flat checks come from the layout with the wide
-clock trunk ([top clock trunk](runs/top-clock.rst)), and the picture above
-from the layout of commit cc141d9 ([top route](runs/top-route.rst)).
+The design is **not signed off**. Both levels are routed to GDS with 0
+router violations, from the RTL frozen at commit d281a89 (see
+[RTL freeze](runs/rtl-freeze.rst)). The partition is full scan and its
+whole sign-off run of the RTL before the freeze gave SIGNOFF OPEN, with
+only the mutant check open (a listed fault of the sign-off command). The
+top's whole sign-off run has not finished once: the first was stopped by
+the machine's memory limit in the mutant check (see
+[first make signoff](runs/make-signoff-1.rst)). The table gives each
+target against its measured figure and the run that made it. Unless a row
+says otherwise, the figures and the picture come from the layouts built
+from commit 56b4121, which later commits rebuild unchanged.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | routed: WNS +11.0 ps (flow), +18.2 ps (sign-off); slack check passes in all modes and corners | [partition sign-off 2](runs/port-signoff-2.rst) |
-| core clock setup, top | as above | routed, extracted: WNS +20.7 ps; placed: +25.0 ps | [top clock trunk](runs/top-clock.rst) |
-| hold | 10 ps uncertainty, SS and FF | partition: +6.4 ps at FF (sign-off); top routed: +33.6 ps at SS, +6.8 ps at FF | [partition sign-off 2](runs/port-signoff-2.rst), [top clock trunk](runs/top-clock.rst) |
-| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS core_clk setup -0.3 ps on one endpoint, line_a_clk -29.7 ps, asynchronous -83.9 ps, shift bounded paths -76.2 ps; hold met at FF | [top clock trunk](runs/top-clock.rst) |
+| core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | routed: WNS +13.7 ps (flow report) | [partition full scan](runs/port-full-scan.rst) |
+| core clock setup, top | as above | routed, extracted: WNS -7.7 ps on 322 fabric inputs of plane 0 (listed) | [top clock trunk](runs/top-clock.rst) |
+| hold | 10 ps uncertainty, SS and FF | partition: +28.1 ps at SS (flow report); top: +42.7 ps at SS, +8.1 ps at FF | [partition full scan](runs/port-full-scan.rst) |
+| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS core_clk setup -11.7 ps, line_a_clk -29.9 to -50.5 ps, asynchronous -95.9 ps, shift bounded paths -73.9 ps; hold met at FF (+8.1 ps, shift +5.4 ps) | `make check-flat-timing` |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
-| partition cells | about 32,000 | 87,535 synthesized, 102,554 routed | [partition sign-off 2](runs/port-signoff-2.rst) |
-| top cells | about 35,000 | 73,880 synthesized, 188,268 routed | [top clock trunk](runs/top-clock.rst) |
-| die | about 4:1 | 1,270.08 x 317.52 um (4.0:1) | [top placement](runs/top-place.rst) |
-| partition starting utilization | 60% | 60% (147.1 x 170.1 um) | [partition placement](runs/port-place.rst) |
+| partition cells | about 32,000 | 87,779 synthesized, 101,118 routed | [partition full scan](runs/port-full-scan.rst) |
+| top cells | about 35,000 | 185,607 routed | `make scp_top-routed-report` |
+| die | about 4:1 | 1,270.08 x 317.52 um (4.0:1), fixed at RTL freeze | [RTL freeze](runs/rtl-freeze.rst) |
+| partition starting utilization | 60% | 60.0% (147.096 x 170.1 um, fixed at RTL freeze) | [RTL freeze](runs/rtl-freeze.rst) |
 | channels between partitions | 12 um or less | 11.88 um | [top route](runs/top-route.rst) |
-| core clock insertion, skew, flat | 650 ps, 120 ps | 640.2 ps, skew 65.3 ps, flat at SS | [top clock trunk](runs/top-clock.rst) |
-| core clock insertion in a partition | 230 ps at SS (the partition's share) | 268.4 ps, spread 59.9 ps (missed, listed) | [partition sign-off 2](runs/port-signoff-2.rst) |
-| line clock insertion, skew | 400 ps, 60 ps | 229.3 ps (200G), 230.9 ps (100G), skew 22.0 ps, flat at SS | [top route](runs/top-route.rst) |
-| SLVT share | 25% of cells a level | 13.0% partition, 9.6% top (routed, clock network included) | [top clock trunk](runs/top-clock.rst) |
-| scan chains | every chain shifts | 4 partition chains, 16 top chains of 13,294 to 13,323 flip-flops: all shift a pattern through | [top route](runs/top-route.rst) |
-| static IR drop | 1.0% partition, 2.0% top | partition: sign-off ir check passes, fed at its M6 pin shapes; top: 16.6% (VDD) and 16.0% (VSS) at the memories, fed at points that stand for the chip's M8 mesh (missed, listed) | [partition sign-off 2](runs/port-signoff-2.rst) |
+| core clock insertion, skew, flat | 650 ps, 120 ps | 619.2 ps, skew 50.6 ps, flat at SS | `make check-clocks` |
+| core clock insertion in a partition | 230 ps at SS (the partition's share) | 253.9 ps, spread 59.1 ps (missed, listed) | `make scp_port-routed-report` |
+| line clock insertion, skew | 400 ps, 60 ps | 225.3 ps, skew 14.1 ps, flat at SS in both mux positions | `make check-clocks` |
+| SLVT share | 25% of cells a level | 13.8% partition, 10.4% top (routed, clock network included) | `make check-slvt` |
+| scan chains | full scan, every chain shifts | every flip-flop on a chain; 4 partition chains, 16 top chains: all shift a pattern through | [partition full scan](runs/port-full-scan.rst) |
+| static IR drop | 1.0% partition, 2.0% top | partition: sign-off ir check passes; top: 2.25% (VDD), 2.27% (VSS) at the partitions' pins (missed, listed; layout of commit 71dbaec, same grid) | [top power grid](runs/top-grid.rst) |
+| equivalence of the routed netlists | proved | both levels proved equal to their RTL | `make scp_port-equivalence-routed scp_top-equivalence-routed` |
 
 Figures that rest on the SRAM macros' typical-only timing view are
-estimates.
+estimates. Rows that name a make target give figures from that target's
+run on the layouts of commit 56b4121.
 
 ## Status
 
@@ -55,38 +55,39 @@ Closed:
 
 - The specification, the interface, the integration notes and the design
   review table, in `doc/`.
-- The RTL of both levels at full size, with the reference model and the
-  self-checking benches of both levels, which pass the sign-off command's
-  design, bench and coverage checks (90% of lines and branches, in CI).
-- The constraints of both levels by mode; synthesis, floorplan, scan,
-  power grid, placement, clock tree, routing, the routed ECO and GDS of
-  both levels; the partition's abstract and timing views.
-- The project's own checks: equivalence of each synthesized netlist and of
-  the routed partition to its RTL, a four-state reset simulation, scan
-  shift through every chain of both levels, flat timing across the
-  hierarchy with clock insertion and skew, the SLVT share, the floorplan
-  and scan target check, and the placed and routed slack checks.
-  `make signoff` builds both levels and runs the sign-off command and these
-  checks.
+- The RTL of both levels at full size, frozen, with the reference model
+  and the self-checking benches of both levels, which pass the sign-off
+  command's design, bench and coverage checks (90% of lines and branches,
+  in CI).
+- The constraints of both levels by mode; synthesis, floorplan, scan
+  (full scan at both levels), power grid, placement, clock tree with its
+  wide trunk and matched H-tree, routing, the routed ECO and GDS of both
+  levels; the partition's abstract and timing views.
+- The project's own checks, each seen to fail on a bad input: equivalence
+  of each synthesized and routed netlist to its RTL, a four-state reset
+  simulation, scan shift through every chain of both levels, flat timing
+  across the hierarchy with clock insertion and skew, the SLVT share, the
+  floorplan and scan target check, and the placed and routed slack checks.
+  Flat clock insertion and skew now meet their limits.
+- `make signoff` builds both levels and runs the sign-off command and
+  these checks; its first run is recorded.
 
 Open (the items the sign-off command or the project's scripts judge stand
 in `signoff/pending` with their figures):
 
-- The top's whole sign-off run has not been made: its timing sessions take
-  over an hour each for the nine modes and corners, and a run of the slack
-  check alone was stopped after two.
-- The flat timing misses (see the table).
-- The top's static IR drop, 16.6% against 2%, worst at the memories, which
-  draw about 477 mW of the top's 746 mW in the two macro rows.
-- The equivalence of the routed top's netlist to its RTL ends without a
-  proof (4,504 registers, most of them clock gates, found no partner).
-- The partition's core_clk insertion (268.4 ps against its 230 ps share;
-  the flat insertion meets 650 ps with it, 9.8 ps to spare), and 40
-  flip-flops with an asynchronous clear that are on no scan chain.
+- The top's whole sign-off run: the first was stopped by the memory limit
+  in the mutant check's proofs (Yosys at 37 GB, with other work running),
+  after lock, size, design and equivalence passed and structure failed on
+  a fault that has since been mended. It is to run alone on the machine.
+  The partition's whole run on the frozen full-scan RTL is to be recorded.
+- The top's routed setup (-7.7 ps on plane 0's fabric inputs) and the flat
+  timing misses (see the table).
+- The top's static IR drop, 2.25% and 2.27% against 2%, at the
+  partitions' pins; the memories and cells lie within it.
+- The partition's core_clk insertion (253.9 ps against its 230 ps share;
+  the flat insertion meets 650 ps with it).
 - The mutant check cannot run: the sign-off command's mutant flow
   simulates a netlist that it misreads (`signoff/pending`, a `tool:` row).
-- `make signoff` has not been run whole, and the RTL freeze is not
-  declared.
 
 ## Building
 
