@@ -68,8 +68,11 @@ First review
        the ``line_clk`` domain releases two edges after the mux opens.
      - Top bench ``test=line_resets`` (ten line resets at random phases)
        and the four-state reset simulation: passing. Runs from a random
-       start found handshakes high in reset; fixed in the partition RTL,
-       gate-level runs not yet made.
+       start found handshakes high in reset; fixed in the partition RTL.
+       The partition's sign-off gatesim check, which runs every bench run
+       on the synthesized and the routed netlist from three random starts
+       and from all ones, passed 24 of 24 items in the whole sign-off run
+       of commit 590cfc8.
    * - R7
      - A core reset drops a 200G port to 425 MHz under a running framer, and
        a rate cell overtakes data, so a port cannot be drained from outside.
