@@ -265,13 +265,19 @@ ci:
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS := checks scp_port-equivalence-routed scp_top-equivalence-routed
+SIGNOFF_FLAGS ?=
+
+# Run the top's sign-off on fewer cores to keep it in memory, since its
+# mutant proofs alone reach 37 GB.
+TOP_SIGNOFF_JOBS ?= 4
 
 signoff: scp_port-final scp_port-views scp_port-routed-report scp_top-final scp_top-routed-report
 	@mkdir -p $(SIGNOFF_OUT)
 	@failed=""; \
 	for level in scp_port scp_top; do \
 	  echo "signoff: $$level, report in $(SIGNOFF_OUT)/$$level"; \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(THREADS) > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  jobs=$(THREADS); [ $$level = scp_top ] && jobs=$(TOP_SIGNOFF_JOBS); \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $$jobs $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || failed="$$failed $$level"; \
 	done; \
