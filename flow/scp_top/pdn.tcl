@@ -15,7 +15,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # rows dropped 9 mV on the M1 and M2 rails with straps 5.4 um apart.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+# Place a pair of M7 straps every 5.4 um. The sign-off's solver draws
+# each partition's current from its M6 pin straps at the partition's
+# centre line, so the drop there grows with the distance to the nearest
+# M7 strap: 10.8 um pairs left up to 5.4 um of 0.288 um M6 in the path.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
