@@ -87,7 +87,7 @@ Top level ports
      - in
      - 1
      - async
-     - core reset, active low
+     - core reset, active low, middle of the north edge
    * - ``line_a_clk_<p>``
      - in
      - 1

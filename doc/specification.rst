@@ -274,8 +274,11 @@ runs. The first estimate is 810 x 205 um.
   which holds the hold buffers of the macro inputs.
 - The plane band runs along the north edge. Plane slice k sits above ports
   2k and 2k+1, under its own fabric pins, so no bus crosses the die.
-- Scan, test and status pins are on the west edge, and ``core_clk`` and
-  ``core_rst_n`` at the northwest corner.
+- Scan, test and status pins are on the west edge, and ``core_clk`` is at
+  the northwest corner. ``core_rst_n`` is in the middle of the north edge,
+  above the channel between ports 3 and 4, so that its release reaches the
+  farthest synchronizer (partition 7's, about 700 um away) within a core
+  cycle.
 - Partitions route M2 to M6 and carry their own grid to M6. The top routes
   to M7, and its M7 straps feed the partitions' M6 pins and the M5 straps
   over the macros' M4 supply pins.

@@ -15,7 +15,8 @@ SOUTH_PORT = re.compile(r"^(fr_in_|fr_out_|line_a_clk$|line_b_clk$|line_rst_n$|r
 SOUTH_TOP = re.compile(r"^(fr\d_|line_a_clk_\d$|line_b_clk_\d$|line_rst_n_\d$|rate_sel_\d$|rate_ack_\d$)")
 WEST_TOP = re.compile(r"^(scan_|test_mode$|stat_)")
 NORTH_TOP = re.compile(r"^fab\d_")
-CORNER_TOP = re.compile(r"^(core_clk|core_rst_n)$")
+CORNER_TOP = re.compile(r"^core_clk$")
+CENTRE_TOP = re.compile(r"^core_rst_n$")
 
 
 class Checks:
@@ -330,11 +331,15 @@ def check_top(args, checks, design, sizes):
             expected = {"north", "west"}
             if not (x - x0 <= 0.05 * width and y1 - y <= 0.2 * height):
                 wrong.append((name, "not at the northwest corner"))
+        elif CENTRE_TOP.match(name):
+            expected = {"north"}
+            if abs(x - (x0 + width / 2)) > 0.05 * width:
+                wrong.append((name, "not in the middle of the north edge"))
         else:
             expected = {edge}
         if edge not in expected:
             wrong.append((name, edge))
-    checks.check(not wrong, f"fabric pins north, framer pins south, scan and status west, core clock northwest ({len(wrong)} misplaced{': ' + str(wrong[:3]) if wrong else ''})")
+    checks.check(not wrong, f"fabric pins north, framer pins south, scan and status west, core clock northwest, core reset north centre ({len(wrong)} misplaced{': ' + str(wrong[:3]) if wrong else ''})")
 
 
 def main():

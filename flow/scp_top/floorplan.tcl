@@ -282,9 +282,17 @@ for {set k 0} {$k < 4} {incr k} {
     }
 }
 
-# Put the clock root and reset at the northwest corner
+# Put the clock root at the northwest corner
 edge_pin core_clk $north_layer 1.0 $die_height
-edge_pin core_rst_n $north_layer 1.5 $die_height
+
+# Put the core reset in the middle of the north edge
+# Its release must reach every block's synchronizer within a core cycle.
+# From the corner, plane 3's lay 1,110 um away and partition 7's 1,330 um,
+# and their repeated wires missed the cycle by 54 and 154 ps. The gap
+# between the fabric pins of planes 1 and 2, above the channel between
+# partitions 3 and 4, halves the farthest distance.
+set reset_x [expr {[lindex $partition_x 3] + $partition_width + $channel / 2}]
+edge_pin core_rst_n $north_layer $reset_x $die_height
 
 # Put scan, test and status pins on the west edge, scan clock nearest the corner
 set west_names [list scan_clk test_mode scan_en]
