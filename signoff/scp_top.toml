@@ -30,6 +30,16 @@ lef = "build/scp_port/views/scp_port.lef"
 gds = "build/scp_port/scp_port_final.gds"
 lib = { slow = "build/scp_port/views/scp_port_slow.lib", typical = "build/scp_port/views/scp_port_typical.lib", fast = "build/scp_port/views/scp_port_fast.lib" }
 
+# Mutants of the partitions
+# The partition is a hardened block with a sign-off run of its own, which
+# draws and answers the mutants of its RTL. At the top it is simulated as
+# written, so that the draw covers the top's own logic, and the proofs
+# need not hold eight copies of the partition (two Yosys processes of the
+# proofs reached 22.6 and 23.6 GB with them, past the machine's memory).
+[[mutants.keep]]
+module = "scp_port"
+reason = "a hardened block whose own sign-off run draws its mutants"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
