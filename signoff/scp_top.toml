@@ -30,6 +30,39 @@ lef = "build/scp_port/views/scp_port.lef"
 gds = "build/scp_port/scp_port_final.gds"
 lib = { slow = "build/scp_port/views/scp_port_slow.lib", typical = "build/scp_port/views/scp_port_typical.lib", fast = "build/scp_port/views/scp_port_fast.lib" }
 
+# Crossings
+# The raw resets and the framer's rate acknowledge are asynchronous inputs.
+# Inside a partition, which the top sees only as its timing view, each of
+# them reaches a synchronizer of its own domain, as the partition's own
+# crossing check shows.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_plane*.u_reset.u_first", "u_plane*.u_reset.u_second", "u_status.u_reset.u_first", "u_status.u_reset.u_second"]
+modes = ["200g", "100g"]
+reason = "the core reset reaches only the reset synchronizers of the plane slices and the status block, which assert at once and release after two core_clk edges"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "line_rst_n_*"]
+to = ["u_port*.core_rst_n", "u_port*.line_rst_n"]
+modes = ["200g", "100g"]
+reason = "inside the partition each raw reset reaches only reset synchronizers of the domains that use it, which the partition's own crossing check verifies"
+
+[[crossing]]
+scheme = "other"
+from = ["rate_ack_*"]
+to = ["u_port*.rate_ack"]
+modes = ["200g", "100g"]
+reason = "inside the partition the framer's rate acknowledge enters a two-flip-flop synchronizer in the core domain, which the partition's own crossing check verifies"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["200g", "100g"]
+reason = "in the functional modes scan_en is held at 0, so a partition's scan inputs reach only the unselected inputs of its scan multiplexers; the shift mode times the chains on one clock"
+
 # Mutants of the partitions
 # The partition is a hardened block with a sign-off run of its own, which
 # draws and answers the mutants of its RTL. At the top it is simulated as
