@@ -250,6 +250,16 @@ module scp_top_tb;
     end
   endtask
 
+  // Hold the design's assertions until the first reset has acted
+  // A run from a random start, as at gate level, gives every register
+  // of the partitions' RTL a random value, and a reset synchronizer's
+  // output can read as released before the bench asserts the resets.
+  initial begin
+    $assertoff(0, dut);
+    wait (reset_seen);
+    $asserton(0, dut);
+  end
+
   // Clocks
   initial begin
     core_clk = 0;
