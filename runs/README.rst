@@ -149,3 +149,33 @@ commit of its inputs.
      - not reached at the top
      - 16,163 (partition)
      - 102,554 (partition)
+   * - `Partition sign-off, third whole run <port-signoff-3.rst>`_
+     - partition
+     - make signoff from an empty build folder (82536a2): SIGNOFF OPEN, 25 checks passed, mutants open (the listed fault of the command)
+     - +16.9
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 16,000
+     - 101,118
+   * - `Top M7 straps and reset pin <top-grid-reset.rst>`_
+     - top
+     - detailed route, routed ECO, GDS (6c68ae1)
+     - -1.7
+     - -10.7
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 248,578
+     - 190,554
+   * - `Top sign-off, first whole run <top-signoff-1.rst>`_
+     - top
+     - whole sign-off run on the layout of 6c68ae1; verdict in the record
+     - see record
+     -
+     - see record
+     - 0
+     - see record
+     -
+     -
