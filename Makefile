@@ -267,8 +267,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS := checks scp_port-equivalence-routed scp_top-equivalence-routed
 SIGNOFF_FLAGS ?=
 
-# Run the top's sign-off on fewer cores to keep it in memory, since its
-# mutant proofs alone reach 37 GB.
+# Run the top's sign-off on fewer cores to keep it in memory. Its mutant
+# proofs, timing sessions and DRC windows run side by side, and two proof
+# processes once reached 46 GB together.
 TOP_SIGNOFF_JOBS ?= 4
 
 signoff: scp_port-final scp_port-views scp_port-routed-report scp_top-final scp_top-routed-report
