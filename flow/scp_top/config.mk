@@ -89,6 +89,11 @@ export POST_DETAIL_ROUTE_TCL = $(SCP_ROOT)/flow/scripts/route_eco.tcl
 export ECO_SDC = $(SCP_TOP_SDC)
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_MARGIN = 20
+# Hold buffers come off paths under 10 ps of setup where FF hold keeps
+# 10 ps without them. The session reads such setup about 2 ps better than
+# sign-off, and FF hold about 9 ps worse.
+export ECO_TRIM_SETUP = 10
+export ECO_TRIM_HOLD = 10
 
 # Reports
 export SKIP_REPORT_METRICS = 1
