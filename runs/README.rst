@@ -171,11 +171,21 @@ commit of its inputs.
      - 190,554
    * - `Top sign-off, first whole run <top-signoff-1.rst>`_
      - top
-     - whole sign-off run on the layout of 6c68ae1; verdict in the record
-     - see record
+     - whole sign-off run on the layout of 6c68ae1; stopped with the machine before its verdict
+     - not reached
      -
-     - see record
+     - not reached
      - 0
-     - see record
+     - not reached
      -
      -
+   * - `Top hold buffers on setup-critical inputs <top-hold-trim.rst>`_
+     - top
+     - detailed route, routed ECO, GDS (9974491)
+     - +5.3
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 248,543
+     - 190,145

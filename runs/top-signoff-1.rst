@@ -103,10 +103,11 @@ The partition's own gate-level runs, on its netlist, pass 24 of 24. This
 stands as a fault of the command in ``signoff/pending``
 (``scp_top:gatesim``).
 
-Not yet finished
-----------------
+How the run ended
+-----------------
 
-At the time of this record the run was still in its timing, DRC, power
-and IR checks; the timing sessions take 40 to 60 minutes each for a mode
-and corner. Its verdict, and the IR figure that decides the M7 change, are
-added here when it ends.
+The run did not end. It was last seen 2 h 49 min after its start, still
+in its timing, DRC, power and IR checks, and the machine was then stopped
+with the run on it, so it gave no verdict and no figures for slack,
+clocks, power or IR drop. The next whole run is on the layout that followed
+(`Top sign-off, second whole run <top-signoff-2.rst>`_).
