@@ -12,36 +12,35 @@ eight copies of one hardened port partition (`scp_port`) under a top level
 
 The design is **not signed off**. Both levels are routed to GDS with 0
 router violations and no overflow, from the RTL frozen at commit d281a89
-(see [RTL freeze](runs/rtl-freeze.rst)), and both are full scan. `make
-signoff` rebuilt both levels from an empty build folder, and the
-partition's whole sign-off run gave SIGNOFF OPEN, with only the mutant
-check open (a listed fault of the sign-off command; see
+(see [RTL freeze](runs/rtl-freeze.rst)), and both are full scan. The
+partition's last whole sign-off run gave SIGNOFF OPEN, with only the
+mutant check open (a listed fault of the sign-off command; see
 [partition sign-off](runs/port-signoff-3.rst)). The top's first whole
-sign-off run is recorded in [top sign-off](runs/top-signoff-1.rst): its
-crossing and gate-level checks failed, the first on entries since added
-and passed alone, the second on a listed fault of the command, and its
-mutant check passed. The table gives each target against its measured
-figure and the run that made it. Unless a row says otherwise, the figures
-and the picture come from the layouts built from commit 6c68ae1, which
-later commits rebuild unchanged; the partition's layout is the same as at
-commit 56b4121.
+sign-off run was cut off before its verdict
+([top sign-off](runs/top-signoff-1.rst)); its second, on the layout of
+commit 9974491, is recorded in
+[top sign-off, second run](runs/top-signoff-2.rst). The table gives each
+target against its measured figure and the run that made it. Unless a row
+says otherwise, the figures and the picture come from the layouts built
+from commit 9974491; the partition's layout is the same as at commit
+56b4121.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | +16.9 ps in every mode (sign-off slack check) | [partition sign-off](runs/port-signoff-3.rst) |
-| core clock setup, top | as above | routed, extracted: WNS -1.7 ps on 11 fabric inputs of plane 1 (flow report, listed); reset bound met by 60.7 ps | [top M7 straps and reset pin](runs/top-grid-reset.rst) |
-| hold | 10 ps uncertainty, SS and FF | partition: +7.4 ps at FF, +26.1 ps at SS (sign-off); top: +47.5 ps at SS, +13.2 ps at FF (flow report) | [partition sign-off](runs/port-signoff-3.rst), [top M7 straps and reset pin](runs/top-grid-reset.rst) |
-| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS core_clk setup -1.6 ps, line_a_clk -30.5 to -52.5 ps, asynchronous -60.0 ps (partition 7's reset synchronizer), shift bounded paths -16.4 ps; hold met at FF (+8.1 ps, shift +5.4 ps) | `make check-flat-timing` |
+| core clock setup, top | as above | routed, extracted: WNS +5.3 ps (flow report); reset bound met by 60.7 ps | [top hold trim](runs/top-hold-trim.rst) |
+| hold | 10 ps uncertainty, SS and FF | partition: +7.4 ps at FF, +26.1 ps at SS (sign-off); top: +47.4 ps at SS, +13.2 ps at FF (flow report) | [partition sign-off](runs/port-signoff-3.rst), [top hold trim](runs/top-hold-trim.rst) |
+| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -30.5 to -52.5 ps, asynchronous -60.0 ps (partition 7's reset synchronizer), the same reset bound in shift -16.4 ps; core_clk setup met (+5.4 ps); hold met at FF (+8.1 ps, shift +5.4 ps) | `make check-flat-timing` |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
 | partition cells | about 32,000 | 87,779 synthesized, 101,118 routed | [partition full scan](runs/port-full-scan.rst) |
-| top cells | about 35,000 | 190,554 routed (73,458 without buffers and ties) | `make scp_top-routed-report` |
+| top cells | about 35,000 | 190,145 routed (73,458 without buffers and ties) | `make scp_top-routed-report` |
 | die | about 4:1 | 1,270.08 x 317.52 um (4.0:1), fixed at RTL freeze | [RTL freeze](runs/rtl-freeze.rst) |
 | partition starting utilization | 60% | 60.0% (147.096 x 170.1 um, fixed at RTL freeze) | [RTL freeze](runs/rtl-freeze.rst) |
 | channels between partitions | 12 um or less | 11.88 um | [top route](runs/top-route.rst) |
-| core clock insertion, skew, flat | 650 ps, 120 ps | 623.5 ps, skew 45.5 ps, flat at SS | `make check-clocks` |
+| core clock insertion, skew, flat | 650 ps, 120 ps | 623.5 ps, skew 45.4 ps, flat at SS | `make check-clocks` |
 | core clock insertion in a partition | 230 ps at SS (the partition's share) | 253.9 ps, spread 59.1 ps (missed, listed) | `make scp_port-routed-report` |
 | line clock insertion, skew | 400 ps, 60 ps | 225.3 ps, skew 14.1 ps, flat at SS in both mux positions | `make check-clocks` |
 | SLVT share | 25% of cells a level | 13.8% partition, 19.4% top (routed, clock network included) | `make check-slvt` |
@@ -51,7 +50,7 @@ commit 56b4121.
 
 Figures that rest on the SRAM macros' typical-only timing view are
 estimates. Rows that name a make target give figures from that target's
-run on the layouts of commit 6c68ae1.
+run on the layouts of commit 9974491.
 
 ## Status
 
@@ -84,16 +83,15 @@ Closed:
 Open (the items the sign-off command or the project's scripts judge stand
 in `signoff/pending` with their figures):
 
-- The top's first whole sign-off run had not ended when this README was
-  written: its timing, DRC, power and IR checks were still running. Its
-  crossings check failed on entries that the configuration lacked, which
-  then passed alone (8 of 8).
+- The top has no whole sign-off verdict yet. Its first run was cut off
+  by a stop of the machine; the second was still running at this commit
+  (see its record). The first run's crossings check failed on entries
+  that the configuration lacked, which then passed alone (8 of 8).
 - The top's gate-level runs fail from random starts: at the top the
   sign-off command simulates each partition as its RTL, and a flip-flop
   whose asynchronous clear starts asserted never sees an edge in that
   simulation (a `tool:` row). From zeros and all ones the runs pass.
-- The top's routed setup (-1.7 ps on 11 fabric inputs of plane 1) and the
-  flat timing misses (see the table).
+- The flat timing misses (see the table).
 - The top's static IR drop at the partitions' pins, 2.25% before the M7
   change, to be read from the top's whole run.
 - The partition's core_clk insertion (253.9 ps against its 230 ps share;
