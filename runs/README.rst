@@ -189,3 +189,13 @@ commit of its inputs.
      - 0
      - 248,543
      - 190,145
+   * - `Partition clock insertion and core reset share <port-clock-reset.rst>`_
+     - partition
+     - detailed route (48332e8); core_clk insertion 236.2 ps against 230, core_rst_n 102.0 ps inside against 150
+     - +6.8
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 16,167
+     - 102,930
