@@ -191,7 +191,7 @@ commit of its inputs.
      - 190,145
    * - `Partition clock insertion and core reset share <port-clock-reset.rst>`_
      - partition
-     - detailed route (48332e8); core_clk insertion 236.2 ps against 230, core_rst_n 102.0 ps inside against 150
+     - detailed route (48332e8); core_clk insertion 236.2 ps against 230, core_rst_n 102.0 ps inside against 150; the top built on it failed detailed routing, so the changes were taken back
      - +6.8
      - 0
      - +7.7 (FF)

@@ -7,7 +7,10 @@ budget, and the raw core_rst_n took 255.0 ps from its pin to the reset
 synchronizers, while the top's bound of one core period runs from the die
 pin at the northwest corner. These runs brought the insertion to 236.2 ps,
 which still misses, and the inner reset path to 102.0 ps. Inputs: commit
-48332e8 for the last run, the commits before it for the others.
+48332e8 for the last run, the commits before it for the others. The top
+built on the last partition failed detailed routing, so both changes were
+taken back in the commit that follows this record (see "At the top"),
+and the flow builds the partition of commit 9974491 again.
 
 Clock insertion
 ---------------
@@ -159,11 +162,37 @@ both mux positions. The FF setup figure fell in runs 3 and 4 because the
 shift mode's reset bound now binds there. Setup and hold meet at SS and
 FF in all three modes.
 
+At the top
+----------
+
+Both levels were then built from commit 48332e8 with the SLVT flip-flop
+change of the scan swap on top, in a build folder of their own. The
+top's setup and hold repair put in 32,326 hold buffers after the tree and
+11,234 at global route, against 32,725 and 9,936 on the partition of
+commit 9974491, and detailed routing ended with 3,670 violations, most of
+them shorts and end-of-line spacing on M2, M4 and M6:
+
+.. code-block:: text
+
+   Violations left: 554 Lef58EolKeepOut on M2, 505 Lef58EolKeepOut on M4,
+   412 Short on M2, 374 Short on M6, ...
+     75 at ( 878.45 0.05 ) - ( 879.83 1.40 ): more nets than tracks
+     74 at ( 243.21 1.44 ) - ( 244.84 2.86 ): more nets than tracks
+   [ERROR RCX-0577] 1604 faults of the layout; no parasitics are kept.
+
+The crowded places lie on the die's south edge under partitions 1 and 5,
+and the nets that touch are the framer data of ports 0 and 1. The
+partition's pins did not move, but its line clock now reaches its
+registers about 11 ps later (232.9 against 221.5 ps), and the top holds
+the framer inputs for that latency with more hold buffers next to its
+pins. The cause was not traced further, and the changes were taken back.
+
 Not checked
 -----------
 
-Flat timing across the hierarchy was not run, so the top's reset path at
-partition 7 is not yet measured against the new split, and the top's own
+Flat timing across the hierarchy was not run, since the top did not
+route, so the top's reset path at partition 7 is not measured against the
+new split, and the top's own
 constraints still bound its part by the whole period. No sign-off command
 was run on these layouts. The router's DRC counts of runs 2 and 3 were
 overwritten by the next run. The partition's views were not written

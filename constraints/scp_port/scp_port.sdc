@@ -209,24 +209,9 @@ set async_out [get_ports rate_sel]
 set_input_delay -clock $core_clock 0 $async_in
 set_output_delay -clock $core_clock 0 $async_out
 
-# Bound line_rst_n and rate_ack to one core period, the shortest
+# Bound the asynchronous inputs to one core period, the shortest
 # destination period, so that each reaches its synchronizers within a cycle.
-# Both enter on the south edge next to their synchronizers, under the
-# framer, where the top's wire from its own pin is short.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {line_rst_n rate_ack}]
-
-# Bound core_rst_n to the partition's share of the core period
-# The top's bound of one core period runs from its die pin at the northwest
-# corner, over up to 700 um of its own wire, to every reset synchronizer, so
-# the partition takes only what its own reset wiring needs. The pin is in
-# the middle of the north edge and the synchronizers lie near the centre,
-# at most about 125 um away. At SS that run takes two buffer stages of
-# about 45 ps each, the test-mode OR in front of the synchronizer pins
-# about 50 ps and the recovery time about 5 ps, which is 145 ps. The
-# partition keeps 150 ps and the top the other 590.7 ps.
-set core_reset_share 150
-set_max_delay -ignore_clock_latency $core_reset_share -from [get_ports core_rst_n]
-
+set_max_delay -ignore_clock_latency $core_period -from $async_in
 # Skip hold on the asynchronous inputs: their synchronizers take any arrival.
 set_false_path -hold -from $async_in
 # Bound rate_sel to one core period on its way to the framer's synchronizer.

@@ -76,10 +76,7 @@ export SCAN_SEGMENT_TAILS = 0 u_port_reset.u_line_reset_sync.u_second/QN
 # SLVT buffers throughout. A skew limit of 30 ps holds the port registers
 # within the port skew window and the line_clk registers well inside 60 ps.
 # A leaf slew of 70 ps at SS saves a level of the tree against 50 ps and
-# stays under 60 ps at the typical corner. Below the root's run to the
-# centre the tree keeps the default width: at 0.12 um, the least wide width
-# that the router keeps, the trunk's capacitance slowed each buffer by more
-# than the wire gained.
+# stays under 60 ps at the typical corner.
 export PRE_CTS_TCL = $(FLOW_PORT_DIR)/clock_tree.tcl
 export CLOCK_SKEW_LIMIT = 30
 export CLOCK_SINK_SLEW = 70
