@@ -313,7 +313,18 @@ check-slvt-bad: $(PORT)/scp_port_final.def $(TOP)/scp_top_final.def
 	    echo "bad input: check-slvt failed on the renamed partition as it should"; \
 	  else echo "bad input: check-slvt gave exit $$status on the renamed partition"; exit 1; fi
 
-.PHONY: check-slvt check-slvt-bad
+# Turn only the flip-flops of a copy of the partition's netlist into SLVT
+check-slvt-flops-bad: $(PORT)/scp_port_final.def $(TOP)/scp_top_final.def
+	@mkdir -p $(CHECKS)/bad/slvt_flops
+	@sed -E 's/^( *(DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_)(L|R) /\1SL /' $(PORT)/scp_port_final.v > $(CHECKS)/bad/slvt_flops/scp_port_final.v
+	@echo "bad input: $(CHECKS)/bad/slvt_flops/scp_port_final.v with its flip-flops renamed to SLVT"
+	@status=0; python3 scripts/check_slvt.py --report $(CHECKS)/bad/slvt_flops/slvt.txt $(SLVT_MACROS) \
+	  scp_port=$(CHECKS)/bad/slvt_flops/scp_port_final.v scp_top=$(TOP)/scp_top_final.v || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^scp_port .*MISS .* SLVT flip-flops" $(CHECKS)/bad/slvt_flops/slvt.txt; then \
+	    echo "bad input: check-slvt failed on the partition's SLVT flip-flops as it should"; \
+	  else echo "bad input: check-slvt gave exit $$status on the partition's SLVT flip-flops"; exit 1; fi
+
+.PHONY: check-slvt check-slvt-bad check-slvt-flops-bad
 
 checks: check-flat-timing check-clocks check-slvt
-check-bad-inputs: check-flat-timing-bad check-clocks-bad check-slvt-bad
+check-bad-inputs: check-flat-timing-bad check-clocks-bad check-slvt-bad check-slvt-flops-bad

@@ -199,3 +199,13 @@ commit of its inputs.
      - 0
      - 16,167
      - 102,930
+   * - `SLVT flip-flops <slvt-flops.rst>`_
+     - both
+     - detailed route, trial build; 129 SLVT flip-flops in the partition of 9974491, trial 0 and 55 at the top
+     - -32.0 (trial top)
+     - -1,378.8
+     - +8.9 (FF)
+     - 0
+     - 0
+     -
+     - 190,566

@@ -10,6 +10,7 @@ import sys
 # Escaped identifiers run to the next white space
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\S")
 STANDARD_CELL = re.compile(r"^\w+_ASAP7_75t_(L|R|SL|SRAM)$")
+FLIP_FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)\w*_ASAP7_75t_SL$")
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "assign"}
 
 
@@ -79,7 +80,7 @@ def main():
         print(text)
         lines.append(text)
 
-    note(f"SLVT cells as a share of each level's standard cells, clock network included (limit {arguments.limit_pct:.1f}%)")
+    note(f"SLVT cells as a share of each level's standard cells, clock network included (limit {arguments.limit_pct:.1f}%), and no SLVT flip-flop")
     note(f"{'level':10} {'cells':>8} {'SLVT':>8} {'share':>7} {'macros':>7}  netlist")
     for item in arguments.netlists:
         level, _, path = item.partition("=")
@@ -109,6 +110,10 @@ def main():
         verdict = "ok" if share <= arguments.limit_pct else "MISS"
         failed += verdict == "MISS"
         note(f"{level:10} {cells:8d} {slvt:8d} {share:6.1f}% {macros:7d}  {path}  {verdict}")
+        flops = sum(n for m, n in masters.items() if FLIP_FLOP.match(m))
+        if flops:
+            note(f"{level:10} MISS {flops} SLVT flip-flops, which must be LVT or RVT")
+            failed += 1
 
     note(f"slvt: {'FAIL' if failed else 'PASS'}, {failed} misses or faults")
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
