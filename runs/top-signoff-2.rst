@@ -12,8 +12,16 @@ top in about 17), and the top's run was started with the command that
 
    signoff run signoff/scp_top.toml --out build/signoff/scp_top -j 4 --record
 
-Results so far
---------------
+Results
+-------
+
+The run was ended by the kernel's out-of-memory killer 2 h 0 min after
+its start (14:53:51), with its timing sessions and DRC windows under way.
+A whole sign-off run of the partition and a trial build of both levels
+had been started beside it a minute before, against the rule of one whole
+sign-off run at a time, and together they took the machine's memory; the
+top's run, at 16.4 GB the largest process, was the one killed. It gave
+no verdict. The checks that had ended:
 
 .. code-block:: text
 
@@ -21,6 +29,25 @@ Results so far
    PASS  size         2 of 2 items passed, 39 s
    PASS  structure    6 of 6 items passed, 73 s
    PASS  design       14 of 14 items passed, 86 s
+   PASS  equiv        6 of 6 items passed, 1237 s
+   PASS  rtl          6 of 6 items passed, 3696 s
+   PASS  coverage     3 of 3 items passed, 3714 s
+   PASS  bench        30 of 30 items passed, 3952 s
+   OPEN  gatesim      0 of 20 items passed, 4564 s
+           fail synth/test=workload,seed=1: fails from seed1, seed2, seed3:
+           BENCH FAIL 12 errors in workload, after: 25.461 ns ERROR port 0:
+           open before its rate was written [open: tool: ...]
+   PASS  crossings    8 of 8 items passed, 5185 s
+   PASS  placement    4 of 4 items passed, 5259 s
+
+The gate-level runs fail from the three random starts and pass from all
+ones, as in the first run, now also with "open before its rate was
+written", which comes from the same flip-flops with asynchronous clears
+that keep a random value through the reset. The crossings check passes
+with the entries added after the first run (8 of 8). The DRC had checked
+138 of its 820 windows at the time, at about two windows a minute beside
+the timing sessions, so on 4 cores the DRC alone would have needed about
+seven hours more.
 
 The project's own checks ran beside it on the same layouts (``make
 checks``, then the routed equivalence of each level):
@@ -37,11 +64,12 @@ checks``, then the routed equivalence of each level):
    * - clock insertion and skew, flat at SS
      - pass: core_clk 623.5 ps, skew 45.4 ps; line_clk 225.3 ps, skew 14.1 ps
    * - SLVT share
-     - pass: 13.8% in the partition, 19.4% at the top
+     - pass: 13.8% in the partition, 19.4% at the top; the check, since
+       extended to flip-flops, fails on the partition's 129 SLVT
+       flip-flops (see `SLVT flip-flops <slvt-flops.rst>`_)
    * - flat timing at SS and FF
      - miss, listed as ``flat_timing``: asynchronous -60.0 ps, line_a_clk
        -30.5 to -52.5 ps, shift bound -16.4 ps; core_clk setup +5.4 ps
    * - routed netlist against RTL
      - equivalent at both levels
 
-The run's verdict and its figures are added here when it ends.
