@@ -203,7 +203,8 @@
    "+test=rate +seed=1",
    "+test=rate +seed=2",
    "+test=long_reset +seed=1",
-   "+test=mux +seed=1"
+   "+test=mux +seed=1",
+   "+test=status +seed=1"
   ],
   "timescale": "1ns/1ps"
  },

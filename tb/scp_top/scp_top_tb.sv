@@ -390,6 +390,7 @@ module scp_top_tb;
   int delivered_cells [PORTS];
   int delivered_in_reset [PORTS];
   int early_cells [PORTS];
+  int closed_port_cells [PORTS];
   int plane_offered [PLANES];
   int plane_taken [PLANES];
   int fill_histogram [9];
@@ -985,6 +986,7 @@ module scp_top_tb;
       junk_accepted[p] = 0;
       delivered_cells[p] = 0;
       early_cells[p] = 0;
+      closed_port_cells[p] = 0;
       delivered_in_reset[p] = 0;
     end
     core_reset_since = $realtime;
@@ -1135,9 +1137,11 @@ module scp_top_tb;
         fail($sformatf("port %0d: stat_chunk_drops %0d, expected %0d", p, value, junk_accepted[p]));
       end
       read_status(2 * p + 1, value);
-      $display("port %0d: stat_chunk_drops %0d, stat_cell_drops %0d (%0d cells delivered, %0d before its rate)", p, junk_accepted[p], value, delivered_cells[p], early_cells[p]);
-      if (value < early_cells[p] || value > delivered_cells[p]) begin
-        fail($sformatf("port %0d: stat_cell_drops %0d outside %0d to %0d", p, value, early_cells[p], delivered_cells[p]));
+      $display("port %0d: stat_chunk_drops %0d, stat_cell_drops %0d (%0d cells delivered, %0d before its rate, %0d stray)",
+               p, junk_accepted[p], value, delivered_cells[p], early_cells[p], closed_port_cells[p]);
+      if (value < early_cells[p] + closed_port_cells[p] || value > delivered_cells[p] + closed_port_cells[p]) begin
+        fail($sformatf("port %0d: stat_cell_drops %0d outside %0d to %0d", p, value, early_cells[p] + closed_port_cells[p],
+                       delivered_cells[p] + closed_port_cells[p]));
       end
     end
     for (int k = 0; k < PLANES; k++) begin
@@ -1633,6 +1637,153 @@ module scp_top_tb;
     check_counters(none);
   endtask
 
+  // Status counters through core resets
+  function automatic int unmapped_trib(int p);
+    for (int t = TRIBS - 1; t >= 0; t--) begin
+      if (!map_valid[p][t]) return t;
+    end
+    return 0;
+  endfunction
+
+  task automatic wait_junk_sent(real timeout);
+    real start;
+    bit done;
+    start = $realtime;
+    done = 0;
+    while (!done) begin
+      #10.0;
+      done = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (junk_left[p] > 0) done = 0;
+      end
+      if (!done && $realtime - start > timeout) begin
+        fail($sformatf("the framers did not send every discard within %0.0f ns", timeout));
+        return;
+      end
+    end
+    #100.0;
+  endtask
+
+  task automatic wait_fabric_idle(real timeout);
+    real start;
+    bit busy;
+    start = $realtime;
+    busy = 1;
+    while (busy) begin
+      @(posedge core_clk);
+      busy = 0;
+      for (int k = 0; k < PLANES; k++) begin
+        if (plane_busy[k] || plane_front[k].size() > 0) busy = 1;
+      end
+      if (busy && $realtime - start > timeout) begin
+        fail($sformatf("the fabric model still offers cells after %0.0f ns", timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Every counter is 0 from the core reset on, and stat_data trails a counter by at most ten core
+  // cycles (two of select and eight of copy), so stat_data must read 0 from the eleventh core edge of
+  // the reset until the fabric moves again. With address -1 the select steps through every address.
+  task automatic reset_reading_status(real duration, int address);
+    int edges;
+    int released;
+    int shown [3];
+    stat_select = (address < 0) ? 5'd0 : 5'(address);
+    shown = '{int'(stat_select), int'(stat_select), int'(stat_select)};
+    fork
+      core_reset(duration);
+      begin
+        edges = 0;
+        released = 0;
+        while (released < 20) begin
+          @(posedge core_clk);
+          edges++;
+          if (core_rst_n === 1'b1) released++;
+          if (address < 0) stat_select = 5'(stat_select + 5'd1);
+          shown = '{shown[1], shown[2], int'(stat_select)};
+          @(negedge core_clk);
+          if (edges >= 11 && stat_data !== 16'd0) begin
+            fail($sformatf("stat_data %h for address %0d at core edge %0d of a core reset (%0d after its release)",
+                           stat_data, shown[0], edges, released));
+          end
+        end
+      end
+    join
+  endtask
+
+  task automatic test_status();
+    int planes [PLANES];
+    int expected [32];
+    int value;
+
+    // Discards on every port and plane in traffic
+    uniform_streams(1, SIZE_RANDOM);
+    for (int p = 0; p < PORTS; p++) begin
+      valid_percent[p] = 90;
+      junk_trib[p] = unmapped_trib(p);
+      junk_left[p] = 4 + 3 * p;
+      junk_permille[p] = 60;
+    end
+    bring_up();
+    traffic_on = 1;
+    #300.0;
+    for (int k = 0; k < PLANES; k++) begin
+      planes[k] = k + 1;
+      for (int i = 0; i < planes[k]; i++) queue_foreign(k, discard_cell(2 * k, 5 + i));
+    end
+    wait_junk_sent(3000.0);
+    $display("%s reading the counters in traffic", now_text());
+    check_counters(planes);
+    check_status_delay(16, 19);
+
+    // Step through every address while a core reset in traffic clears the counters
+    for (int p = 0; p < PORTS; p++) fabric_hold[p] = 1;
+    wait_fabric_idle(500.0);
+    $display("%s stepping stat_addr through a core reset in traffic", now_text());
+    reset_reading_status(random_ns(40.0, 80.0), -1);
+
+    // Hold each address through a core reset and its release, with the framers quiet
+    traffic_on = 0;
+    $display("%s holding each address through a core reset", now_text());
+    for (int a = 0; a < 32; a++) begin
+      reset_reading_status(random_ns(9.0, 15.0), a);
+    end
+
+    // Count from zero: stray data cells for the closed ports and reserved cells for the planes
+    for (int a = 0; a < 32; a++) expected[a] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      closed_port_cells[p] = p + 1;
+      expected[2 * p + 1] = p + 1;
+      for (int i = 0; i < p + 1; i++) queue_foreign(p / 2, discard_cell(p, 0));
+    end
+    for (int k = 0; k < PLANES; k++) begin
+      planes[k] = k + 3;
+      expected[16 + k] = planes[k];
+      for (int i = 0; i < planes[k]; i++) queue_foreign(k, discard_cell(2 * k + 1, 9 + k));
+    end
+    wait_fabric_idle(500.0);
+    #50.0;
+    $display("%s reading every address after the reset", now_text());
+    for (int a = 0; a < 32; a++) begin
+      read_status(a, value);
+      if (value != expected[a]) fail($sformatf("stat_data at address %0d is %0d after the core reset, expected %0d", a, value, expected[a]));
+    end
+    check_status_delay(1, 16);
+
+    // Open the ports again and count discards among traffic
+    for (int p = 0; p < PORTS; p++) begin
+      junk_left[p] = 3 + p;
+      configure_port(p, 0);
+    end
+    for (int p = 0; p < PORTS; p++) fabric_hold[p] = 0;
+    traffic_on = 1;
+    wait_ports_open(4000.0);
+    wait_junk_sent(3000.0);
+    drain(4000.0);
+    check_counters(planes);
+  endtask
+
   // Settings and state at time 0
   // Start with the resets high, so that asserting them gives the flip-flops a falling edge
   task automatic init_state();
@@ -1710,6 +1861,7 @@ module scp_top_tb;
       delivered_cells[p] = 0;
       delivered_in_reset[p] = 0;
       early_cells[p] = 0;
+      closed_port_cells[p] = 0;
       for (int t = 0; t < TRIBS; t++) begin
         map_valid[p][t] = 0;
         map_destination[p][t] = 0;
@@ -1792,6 +1944,7 @@ module scp_top_tb;
       "rate": test_rate();
       "long_reset": test_long_reset();
       "mux": test_mux();
+      "status": test_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

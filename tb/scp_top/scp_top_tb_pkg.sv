@@ -54,6 +54,17 @@ package scp_top_tb_pkg;
     return word;
   endfunction
 
+  // Build a one-run cell of 16 bytes that the block must discard and count
+  function automatic logic [575:0] discard_cell(int port, int kind);
+    logic [575:0] word;
+    word = '0;
+    word[3:0] = 4'(kind);
+    word[9:7] = 3'(port);
+    word[21:17] = 5'd16;
+    for (int i = 0; i < 16; i++) word[64 + 8 * i +: 8] = 8'(8'ha0 + i);
+    return word;
+  endfunction
+
   // Map entry value: valid, egress tributary, destination port
   function automatic int map_value(int destination, int egress_trib);
     return 256 + egress_trib * 8 + destination;
