@@ -204,7 +204,8 @@
    "+test=rate +seed=2",
    "+test=long_reset +seed=1",
    "+test=mux +seed=1",
-   "+test=status +seed=1"
+   "+test=status +seed=1",
+   "+test=test_clock +seed=1"
   ],
   "timescale": "1ns/1ps"
  },

@@ -203,6 +203,7 @@ module scp_top_tb;
   real line_b_period [PORTS];
   bit setup_done;
   bit reset_seen;
+  bit scan_test;
   int error_count;
   bit finished;
 
@@ -261,10 +262,16 @@ module scp_top_tb;
   end
 
   // Clocks
+  // A clock that is switched off stops low at the end of its cycle.
+  bit core_clock_on;
+  bit line_clocks_on;
+  bit scan_clock_on;
+
   initial begin
     core_clk = 0;
     wait (setup_done);
     forever begin
+      wait (core_clock_on);
       #(core_period / 2.0);
       core_clk = 1;
       #(core_period / 2.0);
@@ -276,8 +283,11 @@ module scp_top_tb;
     scan_clk = 0;
     wait (setup_done);
     forever begin
+      wait (scan_clock_on);
       #5.0;
-      scan_clk = ~scan_clk;
+      scan_clk = 1;
+      #5.0;
+      scan_clk = 0;
     end
   end
 
@@ -287,6 +297,7 @@ module scp_top_tb;
       wait (setup_done);
       #(random_ns(0.0, line_a_period[p]));
       forever begin
+        wait (line_clocks_on);
         line_a_clk[p] = 1;
         #(line_a_period[p] / 2.0);
         line_a_clk[p] = 0;
@@ -299,6 +310,7 @@ module scp_top_tb;
       wait (setup_done);
       #(random_ns(0.0, line_b_period[p]));
       forever begin
+        wait (line_clocks_on);
         line_b_clk[p] = 1;
         #(line_b_period[p] / 2.0);
         line_b_clk[p] = 0;
@@ -462,6 +474,7 @@ module scp_top_tb;
     bit ready_seen;
     bit valid_seen;
     real period;
+    if (scan_test) return;
 
     // Check the handshake rules
     ready_seen = (fr_in_ready[p] === 1'b1);
@@ -506,6 +519,7 @@ module scp_top_tb;
   endtask
 
   task automatic framer_apply(int p);
+    if (scan_test) return;
     fr_in_valid[p] = next_in_valid[p];
     fr_in_trib[p] = next_in_trib[p];
     fr_in_count[p] = next_in_count[p];
@@ -824,6 +838,10 @@ module scp_top_tb;
 
   // Fabric streams
   always @(posedge core_clk) begin
+    if (!scan_test) fabric_step();
+  end
+
+  task automatic fabric_step();
     if (core_rst_n === 1'b0) core_reset_edges++;
     else core_reset_edges = 0;
     for (int k = 0; k < PLANES; k++) begin
@@ -849,15 +867,17 @@ module scp_top_tb;
       if (plane_busy[k]) next_fab_in_data[k] = plane_cell[k].data;
       next_fab_out_ready[k] = (random_below(100) < fabric_ready_percent);
     end
-  end
+  endtask
 
   always @(negedge core_clk) begin
-    for (int k = 0; k < PLANES; k++) begin
-      fab_in_valid[k] = next_fab_in_valid[k];
-      fab_in_data[k] = next_fab_in_data[k];
-      fab_out_ready[k] = next_fab_out_ready[k];
+    if (!scan_test) begin
+      for (int k = 0; k < PLANES; k++) begin
+        fab_in_valid[k] = next_fab_in_valid[k];
+        fab_in_data[k] = next_fab_in_data[k];
+        fab_out_ready[k] = next_fab_out_ready[k];
+      end
+      stat_addr = stat_select;
     end
-    stat_addr = stat_select;
 
     // Toggle the scan inputs, which must have no effect outside test mode
     scan_in = 16'(random_next());
@@ -1784,6 +1804,204 @@ module scp_top_tb;
     check_counters(planes);
   endtask
 
+  // Core logic on scan_clk in test mode
+  logic [575:0] scan_cells [$];
+  int scan_chunk_trib [$];
+  int scan_chunk_count [$];
+  logic [255:0] scan_chunk_data [$];
+
+  // Take what the block sends on scan_clk edges: cells of plane 0 and chunks of port 1
+  always @(posedge scan_clk) begin
+    if (scan_test) begin
+      for (int k = 0; k < PLANES; k++) begin
+        if ($isunknown(fab_out_valid[k])) fail($sformatf("plane %0d: fab_out_valid unknown in test mode", k));
+        if (fab_out_valid[k] === 1'b1 && fab_out_ready[k] === 1'b1) begin
+          if (k == 0) scan_cells.push_back(fab_out_data[k]);
+          else fail($sformatf("fab%0d_out sent a cell in test mode", k));
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if ($isunknown(fr_out_valid[p])) fail($sformatf("port %0d: fr_out_valid unknown in test mode", p));
+        if (fr_out_valid[p] === 1'b1 && fr_out_ready[p] === 1'b1) begin
+          if (p == 1) begin
+            scan_chunk_trib.push_back(int'(fr_out_trib[p]));
+            scan_chunk_count.push_back(int'(fr_out_count[p]));
+            scan_chunk_data.push_back(fr_out_data[p]);
+          end else begin
+            fail($sformatf("port %0d sent a chunk in test mode", p));
+          end
+        end
+      end
+    end
+  end
+
+  // Switch test_mode with every clock stopped low, so that no clock net sees a short pulse
+  task automatic set_test_mode(bit value);
+    core_clock_on = 0;
+    line_clocks_on = 0;
+    scan_clock_on = 0;
+    #12.0;
+    if (core_clk !== 1'b0 || scan_clk !== 1'b0) fail("a clock did not stop low");
+    for (int p = 0; p < PORTS; p++) begin
+      if (line_a_clk[p] !== 1'b0 || line_b_clk[p] !== 1'b0) fail($sformatf("port %0d: a line clock did not stop low", p));
+    end
+    scan_test = value;
+    for (int k = 0; k < PLANES; k++) begin
+      fab_in_valid[k] = 0;
+      fab_out_ready[k] = 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      fr_in_valid[p] = 0;
+      fr_out_ready[p] = 1;
+    end
+    test_mode = value;
+    scan_en = 0;
+    #5.0;
+    core_clock_on = 1;
+    line_clocks_on = 1;
+    scan_clock_on = 1;
+    $display("%s test_mode %0d, scan_en 0, every clock running", now_text(), value);
+  endtask
+
+  task automatic scan_cell_in(int k, logic [575:0] word, string what);
+    int cycles;
+    @(negedge scan_clk);
+    fab_in_valid[k] = 1;
+    fab_in_data[k] = word;
+    cycles = 0;
+    do begin
+      @(posedge scan_clk);
+      cycles++;
+    end while (fab_in_ready[k] !== 1'b1 && cycles < 40);
+    if (fab_in_ready[k] !== 1'b1) fail($sformatf("fab%0d_in did not take %s within 40 scan_clk cycles", k, what));
+    @(negedge scan_clk);
+    fab_in_valid[k] = 0;
+  endtask
+
+  task automatic scan_chunk_in(int p, int trib, int stream, int start);
+    int cycles;
+    @(negedge scan_clk);
+    fr_in_valid[p] = 1;
+    fr_in_trib[p] = 5'(trib);
+    fr_in_count[p] = 6'd32;
+    for (int i = 0; i < 32; i++) fr_in_data[p][8 * i +: 8] = stream_byte(stream, start + i);
+    cycles = 0;
+    do begin
+      @(posedge scan_clk);
+      cycles++;
+    end while (fr_in_ready[p] !== 1'b1 && cycles < 40);
+    if (fr_in_ready[p] !== 1'b1) fail($sformatf("port %0d: fr_in did not take a chunk within 40 scan_clk cycles", p));
+    @(negedge scan_clk);
+    fr_in_valid[p] = 0;
+  endtask
+
+  task automatic scan_read_status(int address, output int value);
+    @(negedge scan_clk);
+    stat_addr = 5'(address);
+    repeat (12) @(posedge scan_clk);
+    @(negedge scan_clk);
+    if ($isunknown(stat_data)) fail($sformatf("stat_data unknown at address %0d in test mode", address));
+    value = int'(stat_data);
+  endtask
+
+  task automatic test_clock();
+    int stream;
+    int value;
+    int cycles;
+    logic [575:0] packed_cell;
+    logic [575:0] reserved;
+    logic [255:0] data;
+
+    // Open every port in functional mode, with no tributary mapped
+    bring_up();
+    set_test_mode(1);
+
+    // Map port 0 tributary 3 to port 1 egress tributary 5, and send a reserved cell to plane 0
+    stream = 3;
+    reserved = discard_cell(0, 7);
+    scan_cell_in(0, setting_cell(0, 3, map_value(1, 5)), "a configuration cell");
+    scan_cell_in(0, reserved, "a reserved cell");
+
+    // Two full chunks make one cell of four runs
+    $display("%s sending two chunks on fr0_in on scan_clk", now_text());
+    scan_chunk_in(0, 3, stream, 0);
+    scan_chunk_in(0, 3, stream, 32);
+    cycles = 0;
+    while (scan_cells.size() == 0 && cycles < 100) begin
+      @(posedge scan_clk);
+      cycles++;
+    end
+    if (scan_cells.size() == 0) begin
+      fail("no cell on fab0_out within 100 scan_clk cycles of the chunks");
+    end else begin
+      packed_cell = scan_cells.pop_front();
+      $display("%s fab0_out sent a cell on scan_clk", now_text());
+      if (packed_cell[3:0] != 4'd0 || packed_cell[6:4] != 3'd0 || packed_cell[9:7] != 3'd1 || packed_cell[11:10] != 2'd3) begin
+        fail($sformatf("fab0_out header %h, expected a four-run data cell from port 0 to port 1", packed_cell[63:0]));
+      end
+      for (int r = 0; r < 4; r++) begin
+        if (packed_cell[12 + 10 * r +: 5] != 5'd5 || packed_cell[17 + 10 * r +: 5] != 5'd16) fail($sformatf("fab0_out run %0d is not 16 bytes for tributary 5", r));
+      end
+      if (packed_cell[63:52] != '0) fail("fab0_out reserved header bits are not 0");
+      if (!run_matches(stream, 0, packed_cell, 0, 64)) fail("fab0_out payload does not match the two chunks");
+
+      // Loop the cell back to port 1
+      scan_cell_in(0, packed_cell, "the looped cell");
+      cycles = 0;
+      while (scan_chunk_count.size() < 2 && cycles < 200) begin
+        @(posedge scan_clk);
+        cycles++;
+      end
+      if (scan_chunk_count.size() < 2) fail($sformatf("port 1 sent %0d of 2 chunks within 200 scan_clk cycles", scan_chunk_count.size()));
+      for (int c = 0; c < 2 && scan_chunk_count.size() > 0; c++) begin
+        data = '0;
+        for (int i = 0; i < 32; i++) data[8 * i +: 8] = stream_byte(stream, 32 * c + i);
+        if (scan_chunk_trib[0] != 5 || scan_chunk_count[0] != 32 || scan_chunk_data[0] != data) begin
+          fail($sformatf("port 1 chunk %0d: tributary %0d, %0d bytes, or its data is wrong", c, scan_chunk_trib[0], scan_chunk_count[0]));
+        end
+        void'(scan_chunk_trib.pop_front());
+        void'(scan_chunk_count.pop_front());
+        void'(scan_chunk_data.pop_front());
+      end
+      $display("%s port 1 sent the 64 bytes on scan_clk", now_text());
+    end
+
+    // Counters seen on scan_clk, ending on the plane 0 discard counter
+    scan_read_status(0, value);
+    if (value != 0) fail($sformatf("port 0 stat_chunk_drops %0d in test mode, expected 0", value));
+    scan_read_status(16, value);
+    if (value != 1) fail($sformatf("plane 0 discard counter %0d in test mode, expected 1", value));
+
+    // Stop scan_clk with the functional clocks running: the select, the counter and fab0_in must stand still
+    scan_clock_on = 0;
+    #12.0;
+    $display("%s scan_clk stopped, core_clk and the line clocks running", now_text());
+    stat_addr = 5'd20;
+    fab_in_valid[0] = 1;
+    fab_in_data[0] = reserved;
+    repeat (150) begin
+      @(negedge core_clk);
+      if (stat_data !== 16'd1) begin
+        fail($sformatf("stat_data %h with scan_clk stopped, expected it to hold 1", stat_data));
+        break;
+      end
+    end
+    if (scan_cells.size() > 0 || scan_chunk_count.size() > 0) fail("the block sent data with scan_clk stopped");
+
+    // Restart scan_clk, so that the reserved cell offered meanwhile is taken once
+    scan_clock_on = 1;
+    cycles = 0;
+    do begin
+      @(posedge scan_clk);
+      cycles++;
+    end while (fab_in_ready[0] !== 1'b1 && cycles < 40);
+    @(negedge scan_clk);
+    fab_in_valid[0] = 0;
+    scan_read_status(16, value);
+    if (value != 2) fail($sformatf("plane 0 discard counter %0d after scan_clk restarted, expected 2", value));
+    $display("%s test mode checks done", now_text());
+  endtask
+
   // Settings and state at time 0
   // Start with the resets high, so that asserting them gives the flip-flops a falling edge
   task automatic init_state();
@@ -1796,6 +2014,10 @@ module scp_top_tb;
     traffic_on = 0;
     setup_done = 0;
     reset_seen = 0;
+    scan_test = 0;
+    core_clock_on = 1;
+    line_clocks_on = 1;
+    scan_clock_on = 1;
     error_count = 0;
     finished = 0;
     egress_byte_count = 0;
@@ -1945,6 +2167,7 @@ module scp_top_tb;
       "long_reset": test_long_reset();
       "mux": test_mux();
       "status": test_status();
+      "test_clock": test_clock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
