@@ -1711,6 +1711,11 @@ module scp_top_tb;
     int shown [3];
     stat_select = (address < 0) ? 5'd0 : 5'(address);
     shown = '{int'(stat_select), int'(stat_select), int'(stat_select)};
+
+    // Assert the reset between two core edges, since one asserted on an edge meets the design's
+    // synchronous clears in either order and the edge count could then be one short
+    @(posedge core_clk);
+    #(random_ns(0.05, core_period - 0.05));
     fork
       core_reset(duration);
       begin
