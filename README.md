@@ -43,7 +43,7 @@ from commit 9974491; the partition's layout is the same as at commit
 | core clock insertion, skew, flat | 650 ps, 120 ps | 623.5 ps, skew 45.4 ps, flat at SS | `make check-clocks` |
 | core clock insertion in a partition | 230 ps at SS (the partition's share) | 253.9 ps, spread 59.1 ps (missed, listed) | `make scp_port-routed-report` |
 | line clock insertion, skew | 400 ps, 60 ps | 225.3 ps, skew 14.1 ps, flat at SS in both mux positions | `make check-clocks` |
-| SLVT share | 25% of cells a level | 13.8% partition, 19.4% top (routed, clock network included) | `make check-slvt` |
+| SLVT share | 25% of cells a level | 13.8% partition, 19.4% top (routed, clock network included); 129 SLVT flip-flops in the partition (missed, listed) | `make check-slvt` |
 | scan chains | full scan, every chain shifts | every flip-flop on a chain; 4 partition chains, 16 top chains: all shift a pattern through | `make check-scan-port check-scan-top` |
 | static IR drop | 1.0% partition, 2.0% top | partition: 0.66% (VDD), 0.70% (VSS), sign-off; top: the grid before the M7 change read 2.25% at the partitions' pins in sign-off, and OpenROAD's solver estimates the M7 change to cut the partitions' share from 18.7 to 11.7 mV; the top's sign-off IR figure comes with its whole run | [partition sign-off](runs/port-signoff-3.rst), [top M7 straps and reset pin](runs/top-grid-reset.rst) |
 | equivalence of the routed netlists | proved | both levels proved equal to their RTL | `make scp_port-equivalence-routed scp_top-equivalence-routed` |
@@ -79,28 +79,42 @@ Closed:
 - The top's mutant check passes (27 of 30 and 20 of 20 caught), with the
   partition kept as written, since the partition's own run draws its
   mutants.
+- The routed ECO takes hold buffers off paths that miss setup where FF
+  hold keeps its margin without them, which closed the top's routed setup
+  (+5.3 ps, see [top hold trim](runs/top-hold-trim.rst)).
 
 Open (the items the sign-off command or the project's scripts judge stand
 in `signoff/pending` with their figures):
 
 - The top has no whole sign-off verdict yet. Its first run was cut off
-  by a stop of the machine; the second was still running at this commit
-  (see its record). The first run's crossings check failed on entries
-  that the configuration lacked, which then passed alone (8 of 8).
+  by a stop of the machine, and its second was ended by the kernel's
+  out-of-memory killer after its placement check, when a partition run
+  and a trial build were started beside it (see
+  [top sign-off, second run](runs/top-signoff-2.rst)). Every check that
+  ended passed but the gate-level runs. The top's DRC alone takes about
+  seven hours on four cores.
 - The top's gate-level runs fail from random starts: at the top the
   sign-off command simulates each partition as its RTL, and a flip-flop
   whose asynchronous clear starts asserted never sees an edge in that
-  simulation (a `tool:` row). From zeros and all ones the runs pass.
+  simulation (a `tool:` row, seen again with the command's version 1.6d).
+  From all ones the runs pass.
 - The flat timing misses (see the table).
 - The top's static IR drop at the partitions' pins, 2.25% before the M7
-  change, to be read from the top's whole run.
+  change, not yet read by the sign-off command on the present grid.
 - The partition's core_clk insertion (253.9 ps against its 230 ps share;
-  the flat insertion meets 650 ps with it).
+  the flat insertion meets 650 ps with it). A trial reached 236.2 ps, but
+  the top built on it failed detailed routing, so it was taken back (see
+  [partition clock insertion](runs/port-clock-reset.rst)).
+- The routed partition holds 129 SLVT flip-flops, which the plan does not
+  allow; the floorplan's setup repair puts them in (see
+  [SLVT flip-flops](runs/slvt-flops.rst)).
 - The partition's mutant check cannot run: the sign-off command's mutant
-  flow simulates a netlist that it misreads (a `tool:` row).
-- Three survivors of the top's mutant draw are weaknesses of the top bench
-  (a status copy's reset value, one macro's write clock, the scan clock
-  input of the clock root), to be answered by better tests.
+  flow simulates a netlist that it misreads (a `tool:` row, seen again
+  with version 1.6d).
+- One survivor of the top's mutant draw, a macro's write clock inverted,
+  cannot show at any port in a zero-delay simulation (see the
+  verification document). The two others are now caught by the top
+  bench's `status` and `test_clock` runs.
 
 ## Building
 
