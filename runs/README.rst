@@ -209,3 +209,13 @@ commit of its inputs.
      - 0
      -
      - 190,566
+   * - `Partition sign-off, fourth whole run <port-signoff-4.rst>`_
+     - partition
+     - whole sign-off run on the layout of 9974491: SIGNOFF OPEN (mutants, a listed tool fault)
+     - +16.9
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     -
+     -
