@@ -49,6 +49,32 @@ with the entries added after the first run (8 of 8). The DRC had checked
 the timing sessions, so on 4 cores the DRC alone would have needed about
 seven hours more.
 
+The 200g timing sessions at SS and TT had written their reports before
+the run was killed, though the slack check had not judged them. At SS the
+worst setup path misses by 12.0 ps, on a fabric input of plane 1:
+
+.. code-block:: text
+
+   clock core_clk, reference register u_plane3.u_queue1.entry[0][187]  0.7490
+   input external delay                                    0.3350    1.0840 v
+   fab1_in_data[487] (in)                                            1.0873 v
+   hold80878/Y .. hold80881/Y (BUFx4_ASAP7_75t_R, four)    0.1649    1.2522 v
+   input9579/Y (BUFx6f_ASAP7_75t_SL)                       0.0176    1.2698 v
+   hold146670/Y, hold137129/Y (HB1xp67, HB2xp67)           0.0761    1.3459 v
+   u_plane1.u_input.entry[1][487]/CLK                                1.3877
+   data required time                                                1.3338
+                                                                    -0.0120   slack (VIOLATED)
+
+The command times the input delay from a clock arrival of 749.0 ps, where
+the flow's routed report takes 606.5 ps, so the hold buffers that the
+flow left on these inputs cost 142.5 ps more setup at sign-off than in
+the flow. Five of the 50 paths in the SS report miss, from -11.7 to
+-12.0 ps; the worst hold at SS is +38.8 ps, and TT meets setup by 89.3 ps
+and hold by 8.0 ps. This stands in ``signoff/pending`` under
+``scp_top:slack``. The fix is to give the flow the command's reference
+for the port budgets, or to judge the hold buffers on these inputs
+against it.
+
 The project's own checks ran beside it on the same layouts (``make
 checks``, then the routed equivalence of each level):
 

@@ -30,7 +30,7 @@ from commit 9974491; the partition's layout is the same as at commit
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | +16.9 ps in every mode (sign-off slack check) | [partition sign-off](runs/port-signoff-3.rst) |
-| core clock setup, top | as above | routed, extracted: WNS +5.3 ps (flow report); reset bound met by 60.7 ps | [top hold trim](runs/top-hold-trim.rst) |
+| core clock setup, top | as above | routed, extracted: WNS +5.3 ps in the flow's report; the sign-off command's 200g SS session reads -12.0 ps on fabric inputs of plane 1, which it times from a later clock reference (missed, listed); reset bound met by 60.7 ps | [top hold trim](runs/top-hold-trim.rst), [top sign-off, second run](runs/top-signoff-2.rst) |
 | hold | 10 ps uncertainty, SS and FF | partition: +7.4 ps at FF, +26.1 ps at SS (sign-off); top: +47.4 ps at SS, +13.2 ps at FF (flow report) | [partition sign-off](runs/port-signoff-3.rst), [top hold trim](runs/top-hold-trim.rst) |
 | flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -30.5 to -52.5 ps, asynchronous -60.0 ps (partition 7's reset synchronizer), the same reset bound in shift -16.4 ps; core_clk setup met (+5.4 ps); hold met at FF (+8.1 ps, shift +5.4 ps) | `make check-flat-timing` |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
@@ -98,7 +98,8 @@ in `signoff/pending` with their figures):
   whose asynchronous clear starts asserted never sees an edge in that
   simulation (a `tool:` row, seen again with the command's version 1.6d).
   From all ones the runs pass.
-- The flat timing misses (see the table).
+- The top's setup at sign-off (-12.0 ps on fabric inputs in the 200g SS
+  session) and the flat timing misses (see the table).
 - The top's static IR drop at the partitions' pins, 2.25% before the M7
   change, not yet read by the sign-off command on the present grid.
 - The partition's core_clk insertion (253.9 ps against its 230 ps share;
