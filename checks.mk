@@ -302,27 +302,26 @@ check-slvt: $(PORT)/scp_port_final.def $(TOP)/scp_top_final.def
 	@python3 scripts/check_slvt.py --report $(CHECKS)/slvt/slvt.txt $(SLVT_MACROS) \
 	  scp_port=$(PORT)/scp_port_final.v scp_top=$(TOP)/scp_top_final.v
 
+# Show that check-slvt fails on a changed copy of the partition's netlist
+# slvt_bad(folder, sed expression, change, report line that must show)
+define slvt_bad
+	@mkdir -p $(CHECKS)/bad/$(1)
+	@sed -E '$(2)' $(PORT)/scp_port_final.v > $(CHECKS)/bad/$(1)/scp_port_final.v
+	@echo "bad input: $(CHECKS)/bad/$(1)/scp_port_final.v with $(3)"
+	@status=0; python3 scripts/check_slvt.py --report $(CHECKS)/bad/$(1)/slvt.txt $(SLVT_MACROS) \
+	  scp_port=$(CHECKS)/bad/$(1)/scp_port_final.v scp_top=$(TOP)/scp_top_final.v || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -Eq '$(4)' $(CHECKS)/bad/$(1)/slvt.txt; then \
+	    echo "bad input: check-slvt failed on the copy with $(3) as it should"; \
+	  else echo "bad input: check-slvt gave exit $$status on the copy with $(3)"; exit 1; fi
+endef
+
 # Turn every LVT and RVT cell of a copy of the partition's netlist into SLVT
 check-slvt-bad: $(PORT)/scp_port_final.def $(TOP)/scp_top_final.def
-	@mkdir -p $(CHECKS)/bad/slvt
-	@sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(L|R) /\1SL /' $(PORT)/scp_port_final.v > $(CHECKS)/bad/slvt/scp_port_final.v
-	@echo "bad input: $(CHECKS)/bad/slvt/scp_port_final.v with its LVT and RVT cells renamed to SLVT"
-	@status=0; python3 scripts/check_slvt.py --report $(CHECKS)/bad/slvt/slvt.txt $(SLVT_MACROS) \
-	  scp_port=$(CHECKS)/bad/slvt/scp_port_final.v scp_top=$(TOP)/scp_top_final.v || status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q "^scp_port .*MISS" $(CHECKS)/bad/slvt/slvt.txt; then \
-	    echo "bad input: check-slvt failed on the renamed partition as it should"; \
-	  else echo "bad input: check-slvt gave exit $$status on the renamed partition"; exit 1; fi
+	$(call slvt_bad,slvt,s/^( *[A-Za-z0-9_]+_ASAP7_75t_)(L|R) /\1SL /,its LVT and RVT cells renamed to SLVT,^scp_port +[0-9].* MISS$$)
 
 # Turn only the flip-flops of a copy of the partition's netlist into SLVT
 check-slvt-flops-bad: $(PORT)/scp_port_final.def $(TOP)/scp_top_final.def
-	@mkdir -p $(CHECKS)/bad/slvt_flops
-	@sed -E 's/^( *(DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_)(L|R) /\1SL /' $(PORT)/scp_port_final.v > $(CHECKS)/bad/slvt_flops/scp_port_final.v
-	@echo "bad input: $(CHECKS)/bad/slvt_flops/scp_port_final.v with its flip-flops renamed to SLVT"
-	@status=0; python3 scripts/check_slvt.py --report $(CHECKS)/bad/slvt_flops/slvt.txt $(SLVT_MACROS) \
-	  scp_port=$(CHECKS)/bad/slvt_flops/scp_port_final.v scp_top=$(TOP)/scp_top_final.v || status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q "^scp_port .*MISS .* SLVT flip-flops" $(CHECKS)/bad/slvt_flops/slvt.txt; then \
-	    echo "bad input: check-slvt failed on the partition's SLVT flip-flops as it should"; \
-	  else echo "bad input: check-slvt gave exit $$status on the partition's SLVT flip-flops"; exit 1; fi
+	$(call slvt_bad,slvt_flops,s/^( *(DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_)(L|R) /\1SL /,its flip-flops renamed to SLVT,^scp_port +MISS [0-9]+ SLVT flip-flops)
 
 .PHONY: check-slvt check-slvt-bad check-slvt-flops-bad
 
