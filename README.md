@@ -15,7 +15,7 @@ router violations and no overflow, from the RTL frozen at commit d281a89
 (see [RTL freeze](runs/rtl-freeze.rst)), and both are full scan. The
 partition's last whole sign-off run gave SIGNOFF OPEN, with only the
 mutant check open (a listed fault of the sign-off command; see
-[partition sign-off](runs/port-signoff-3.rst)). The top's first whole
+[partition sign-off, fourth run](runs/port-signoff-4.rst)). The top's first whole
 sign-off run was cut off before its verdict
 ([top sign-off](runs/top-signoff-1.rst)); its second, on the layout of
 commit 9974491, is recorded in
@@ -29,13 +29,13 @@ from commit 9974491; the partition's layout is the same as at commit
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | +16.9 ps in every mode (sign-off slack check) | [partition sign-off](runs/port-signoff-3.rst) |
+| core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | +16.9 ps in every mode (sign-off slack check) | [partition sign-off, fourth run](runs/port-signoff-4.rst) |
 | core clock setup, top | as above | routed, extracted: WNS +5.3 ps in the flow's report; the sign-off command's 200g SS session reads -12.0 ps on fabric inputs of plane 1, which it times from a later clock reference (missed, listed); reset bound met by 60.7 ps | [top hold trim](runs/top-hold-trim.rst), [top sign-off, second run](runs/top-signoff-2.rst) |
-| hold | 10 ps uncertainty, SS and FF | partition: +7.4 ps at FF, +26.1 ps at SS (sign-off); top: +47.4 ps at SS, +13.2 ps at FF (flow report) | [partition sign-off](runs/port-signoff-3.rst), [top hold trim](runs/top-hold-trim.rst) |
+| hold | 10 ps uncertainty, SS and FF | partition: +7.4 ps at FF, +26.1 ps at SS (sign-off); top: +47.4 ps at SS, +13.2 ps at FF (flow report) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top hold trim](runs/top-hold-trim.rst) |
 | flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -30.5 to -52.5 ps, asynchronous -60.0 ps (partition 7's reset synchronizer), the same reset bound in shift -16.4 ps; core_clk setup met (+5.4 ps); hold met at FF (+8.1 ps, shift +5.4 ps) | `make check-flat-timing` |
-| throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench runs `test=workload` |
+| throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench check, `test=workload`, of [partition sign-off, fourth run](runs/port-signoff-4.rst) and [top sign-off, second run](runs/top-signoff-2.rst) |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
-| partition cells | about 32,000 | 87,779 synthesized, 101,118 routed | [partition full scan](runs/port-full-scan.rst) |
+| partition cells | about 32,000 | 87,779 synthesized, 101,118 routed (build of 9974491) | [partition full scan](runs/port-full-scan.rst) |
 | top cells | about 35,000 | 190,145 routed (73,458 without buffers and ties) | `make scp_top-routed-report` |
 | die | about 4:1 | 1,270.08 x 317.52 um (4.0:1), fixed at RTL freeze | [RTL freeze](runs/rtl-freeze.rst) |
 | partition starting utilization | 60% | 60.0% (147.096 x 170.1 um, fixed at RTL freeze) | [RTL freeze](runs/rtl-freeze.rst) |
@@ -45,7 +45,7 @@ from commit 9974491; the partition's layout is the same as at commit
 | line clock insertion, skew | 400 ps, 60 ps | 225.3 ps, skew 14.1 ps, flat at SS in both mux positions | `make check-clocks` |
 | SLVT share | 25% of cells a level | 13.8% partition, 19.4% top (routed, clock network included); 129 SLVT flip-flops in the partition (missed, listed) | `make check-slvt` |
 | scan chains | full scan, every chain shifts | every flip-flop on a chain; 4 partition chains, 16 top chains: all shift a pattern through | `make check-scan-port check-scan-top` |
-| static IR drop | 1.0% partition, 2.0% top | partition: 0.66% (VDD), 0.70% (VSS), sign-off; top: the grid before the M7 change read 2.25% at the partitions' pins in sign-off, and OpenROAD's solver estimates the M7 change to cut the partitions' share from 18.7 to 11.7 mV; the top's sign-off IR figure comes with its whole run | [partition sign-off](runs/port-signoff-3.rst), [top M7 straps and reset pin](runs/top-grid-reset.rst) |
+| static IR drop | 1.0% partition, 2.0% top | partition: 0.70% on the worst rail, sign-off; top: the grid before the M7 change read 2.25% at the partitions' pins in sign-off, and OpenROAD's solver estimates the M7 change to cut the partitions' share from 18.7 to 11.7 mV; the sign-off command has not yet read the present grid, since both whole top runs ended before their IR check (not measured) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top M7 straps and reset pin](runs/top-grid-reset.rst) |
 | equivalence of the routed netlists | proved | both levels proved equal to their RTL | `make scp_port-equivalence-routed scp_top-equivalence-routed` |
 
 Figures that rest on the SRAM macros' typical-only timing view are
