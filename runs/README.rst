@@ -219,3 +219,23 @@ commit of its inputs.
      - 0
      -
      -
+   * - `Top sign-off, second whole run <top-signoff-2.rst>`_
+     - top
+     - whole sign-off run on the layout of 9974491; ended by the out-of-memory killer after its placement check, before its verdict
+     - -12.0 (its 200g SS session)
+     -
+     - +38.8 (its 200g SS session)
+     - 0
+     - not reached
+     -
+     -
+   * - `Top port timing under the sign-off extraction <top-extraction.rst>`_
+     - top
+     - routed ECO, two trial builds on the layout of 9974491, timed on OpenROAD's extraction; neither kept
+     - -13.1 and -25.9 (trials, that extraction)
+     -
+     - -13.9 and -2.8 (FF, trials, that extraction)
+     - 0
+     -
+     -
+     -
