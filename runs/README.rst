@@ -239,3 +239,13 @@ commit of its inputs.
      -
      -
      -
+   * - `Top sign-off, third whole run <top-signoff-3.rst>`_
+     - top
+     - whole sign-off run on the layout of 9974491: SIGNOFF FAIL (timing sessions cut off at 60 minutes; gate-level runs, slack and levels open); DRC, LVS, IR (1.39%) and routing pass
+     - -12.0
+     -
+     - -11.0 (FF)
+     - 0
+     - 0
+     -
+     - 190,073

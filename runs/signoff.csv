@@ -13,3 +13,11 @@ scp_port,setup_slack_ns,0.016894
 scp_port,synth_cells,87779
 scp_port,timed_endpoints,138029
 scp_port,wire_length_um,671686
+scp_top,bench_fanin_gbps,212.82
+scp_top,bench_port_gbps,216.49
+scp_top,cell_area_um2,30397.5
+scp_top,core_area_um2,399851
+scp_top,die_area_um2,403276
+scp_top,power_mw,1244.06
+scp_top,synth_cells,73471
+scp_top,wire_length_um,2.29664e+06

@@ -2,6 +2,10 @@
 # (make scp_top-feed).
 include = ["signoff/scp_top.limits.toml", "signoff/scp_top.feed.toml"]
 design = "designs/scp_top.json"
+# A timing session of the top takes 50 to 70 minutes on one core while
+# the DRC windows share the machine, past the 60 minutes that the third
+# whole run allowed it.
+patience = 6
 
 [files]
 synth = "build/scp_top/synth/scp_top.v"

@@ -15,11 +15,14 @@ router violations and no overflow, from the RTL frozen at commit d281a89
 (see [RTL freeze](runs/rtl-freeze.rst)), and both are full scan. The
 partition's last whole sign-off run gave SIGNOFF OPEN, with only the
 mutant check open (a listed fault of the sign-off command; see
-[partition sign-off, fourth run](runs/port-signoff-4.rst)). The top's first whole
-sign-off run was cut off before its verdict
-([top sign-off](runs/top-signoff-1.rst)); its second, on the layout of
-commit 9974491, is recorded in
-[top sign-off, second run](runs/top-signoff-2.rst). The table gives each
+[partition sign-off, fourth run](runs/port-signoff-4.rst)). The top's third whole
+sign-off run, on the layout of commit 9974491, gave SIGNOFF FAIL: every
+check that reads files passed (DRC, LVS, IR drop, routing, placement,
+power, bench, mutants, crossings), the timing checks were cut off by the
+command's 60-minute limit on a session, and its timing reports show the
+fabric-input misses that a fault of the command's extraction causes (see
+[top sign-off, third run](runs/top-signoff-3.rst) and
+[top port timing under the sign-off extraction](runs/top-extraction.rst)). The table gives each
 target against its measured figure and the run that made it. Unless a row
 says otherwise, the figures and the picture come from the layouts built
 from commit 9974491; the partition's layout is the same as at commit
@@ -30,7 +33,7 @@ from commit 9974491; the partition's layout is the same as at commit
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | +16.9 ps in every mode (sign-off slack check) | [partition sign-off, fourth run](runs/port-signoff-4.rst) |
-| core clock setup, top | as above | routed, extracted: WNS +5.3 ps in the flow's report; the sign-off command's 200g SS session reads -12.0 ps on fabric inputs of plane 1, which it times from a later clock reference (missed, listed); reset bound met by 60.7 ps | [top hold trim](runs/top-hold-trim.rst), [top sign-off, second run](runs/top-signoff-2.rst) |
+| core clock setup, top | as above | routed, extracted: WNS +5.3 ps in the flow's report; the sign-off command reads -12.0 ps at SS and -11.0 ps of hold at FF on fabric inputs, from its extraction of the wide clock trunk at minimum width (listed as a fault of the command, the flow's report standing in); reset bound met by 60.7 ps | [top hold trim](runs/top-hold-trim.rst), [top sign-off, third run](runs/top-signoff-3.rst), [top port timing under the sign-off extraction](runs/top-extraction.rst) |
 | hold | 10 ps uncertainty, SS and FF | partition: +7.4 ps at FF, +26.1 ps at SS (sign-off); top: +47.4 ps at SS, +13.2 ps at FF (flow report) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top hold trim](runs/top-hold-trim.rst) |
 | flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -30.5 to -52.5 ps, asynchronous -60.0 ps (partition 7's reset synchronizer), the same reset bound in shift -16.4 ps; core_clk setup met (+5.4 ps); hold met at FF (+8.1 ps, shift +5.4 ps) | `make check-flat-timing` |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench check, `test=workload`, of [partition sign-off, fourth run](runs/port-signoff-4.rst) and [top sign-off, second run](runs/top-signoff-2.rst) |
@@ -45,7 +48,7 @@ from commit 9974491; the partition's layout is the same as at commit
 | line clock insertion, skew | 400 ps, 60 ps | 225.3 ps, skew 14.1 ps, flat at SS in both mux positions | `make check-clocks` |
 | SLVT share | 25% of cells a level | 13.8% partition, 19.4% top (routed, clock network included); 129 SLVT flip-flops in the partition (missed, listed) | `make check-slvt` |
 | scan chains | full scan, every chain shifts | every flip-flop on a chain; 4 partition chains, 16 top chains: all shift a pattern through | `make check-scan-port check-scan-top` |
-| static IR drop | 1.0% partition, 2.0% top | partition: 0.70% on the worst rail, sign-off; top: the grid before the M7 change read 2.25% at the partitions' pins in sign-off, and OpenROAD's solver estimates the M7 change to cut the partitions' share from 18.7 to 11.7 mV; the sign-off command has not yet read the present grid, since both whole top runs ended before their IR check (not measured) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top M7 straps and reset pin](runs/top-grid-reset.rst) |
+| static IR drop | 1.0% partition, 2.0% top | partition: 0.70% on the worst rail, sign-off; top: 1.39% (9.7 mV) on the worst rail, sign-off (an estimate, at 1.5 mW a macro) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top sign-off, third run](runs/top-signoff-3.rst) |
 | equivalence of the routed netlists | proved | both levels proved equal to their RTL | `make scp_port-equivalence-routed scp_top-equivalence-routed` |
 
 Figures that rest on the SRAM macros' typical-only timing view are
@@ -86,22 +89,22 @@ Closed:
 Open (the items the sign-off command or the project's scripts judge stand
 in `signoff/pending` with their figures):
 
-- The top has no whole sign-off verdict yet. Its first run was cut off
-  by a stop of the machine, and its second was ended by the kernel's
-  out-of-memory killer after its placement check, when a partition run
-  and a trial build were started beside it (see
-  [top sign-off, second run](runs/top-signoff-2.rst)). Every check that
-  ended passed but the gate-level runs. The top's DRC alone takes about
-  seven hours on four cores.
+- The top's third whole sign-off run gave SIGNOFF FAIL, since its
+  timing sessions ran past the command's 60 minutes beside the DRC (see
+  [top sign-off, third run](runs/top-signoff-3.rst)). The configuration
+  now allows them longer; a whole run with it has not been made.
 - The top's gate-level runs fail from random starts: at the top the
   sign-off command simulates each partition as its RTL, and a flip-flop
   whose asynchronous clear starts asserted never sees an edge in that
   simulation (a `tool:` row, seen again with the command's version 1.6d).
   From all ones the runs pass.
-- The top's setup at sign-off (-12.0 ps on fabric inputs in the 200g SS
-  session) and the flat timing misses (see the table).
-- The top's static IR drop at the partitions' pins, 2.25% before the M7
-  change, not yet read by the sign-off command on the present grid.
+- The top's fabric inputs at sign-off: -12.0 ps of setup at SS and
+  -11.0 ps of hold at FF. The command's extraction reads the 0.16 um
+  clock trunk at the resistance of a minimum-width wire (a `tool:` row);
+  the flow's width-aware report stands in (+5.3 ps, +13.2 ps at FF). Two
+  ECO trials against the command's extraction did not close it; the
+  control inputs of the plane slices need a shorter path.
+- The flat timing misses (see the table).
 - The partition's core_clk insertion (253.9 ps against its 230 ps share;
   the flat insertion meets 650 ps with it). A trial reached 236.2 ps, but
   the top built on it failed detailed routing, so it was taken back (see
