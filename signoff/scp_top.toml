@@ -2,9 +2,9 @@
 # (make scp_top-feed).
 include = ["signoff/scp_top.limits.toml", "signoff/scp_top.feed.toml"]
 design = "designs/scp_top.json"
-# A timing session of the top takes 50 to 70 minutes on one core while
-# the DRC windows share the machine, past the 60 minutes that the third
-# whole run allowed it.
+# A timing session of the top took up to about 90 minutes on one core
+# while the DRC windows shared the machine, past the 60 minutes that the
+# third whole run allowed it.
 patience = 6
 
 [files]

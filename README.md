@@ -36,7 +36,7 @@ from commit 9974491; the partition's layout is the same as at commit
 | core clock setup, top | as above | routed, extracted: WNS +5.3 ps in the flow's report; the sign-off command reads -12.0 ps at SS and -11.0 ps of hold at FF on fabric inputs, from its extraction of the wide clock trunk at minimum width (listed as a fault of the command, the flow's report standing in); reset bound met by 60.7 ps | [top hold trim](runs/top-hold-trim.rst), [top sign-off, third run](runs/top-signoff-3.rst), [top port timing under the sign-off extraction](runs/top-extraction.rst) |
 | hold | 10 ps uncertainty, SS and FF | partition: +7.4 ps at FF, +26.1 ps at SS (sign-off); top: +47.4 ps at SS, +13.2 ps at FF (flow report) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top hold trim](runs/top-hold-trim.rst) |
 | flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -30.5 to -52.5 ps, asynchronous -60.0 ps (partition 7's reset synchronizer), the same reset bound in shift -16.4 ps; core_clk setup met (+5.4 ps); hold met at FF (+8.1 ps, shift +5.4 ps) | `make check-flat-timing` |
-| throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench check, `test=workload`, of [partition sign-off, fourth run](runs/port-signoff-4.rst) and [top sign-off, second run](runs/top-signoff-2.rst) |
+| throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench check, `test=workload`, of [partition sign-off, fourth run](runs/port-signoff-4.rst) and [top sign-off, third run](runs/top-signoff-3.rst) |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
 | partition cells | about 32,000 | 87,779 synthesized, 101,118 routed (build of 9974491) | [partition full scan](runs/port-full-scan.rst) |
 | top cells | about 35,000 | 190,145 routed (73,458 without buffers and ties) | `make scp_top-routed-report` |
