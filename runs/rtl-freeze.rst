@@ -48,3 +48,22 @@ What was open at freeze
 The items that ``signoff/pending`` lists at the freeze commit, and the
 top's whole sign-off run, which has not yet finished once
 (see the record First make signoff).
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``skid_buffer``: the next count, valid and ready are prepared for
+       both cases of a transfer, and the transfer picks last, where
+       ``out_pop`` used to pick last
+     - The sign-off timing report of the top's third whole run: the plane
+       slices' control inputs (``fab<k>_in_valid`` to ``count``,
+       ``valid_q`` and ``ready_q``) missed setup at SS and hold at FF
+       through the same gates, which no buffering mends (see `Top fabric
+       port balance <top-port-balance.rst>`_). The old and new modules
+       were proved equivalent, register for register, and the routed
+       netlist is proved equal to the new RTL.

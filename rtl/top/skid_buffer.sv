@@ -25,20 +25,29 @@ module skid_buffer #(
   logic [COPIES-1:0] read_second;
   logic              header_entry;
   logic [1:0]        count;
-  logic [1:0]        count_if_held;
-  logic [1:0]        count_if_popped;
+  logic [1:0]        count_if_transfer;
+  logic [1:0]        count_if_idle;
   logic [1:0]        count_next;
+  logic              valid_if_transfer;
+  logic              valid_if_idle;
+  logic              ready_if_transfer;
+  logic              ready_if_idle;
   logic              valid_q;
   logic              ready_q;
   logic              transfer;
 
   assign transfer = in_valid & in_ready;
 
-  // Count entries. out_pop is the last signal of the cycle to settle, so it
-  // only picks between two counts prepared from the flip-flops.
-  assign count_if_held = transfer ? count + 2'd1 : count;
-  assign count_if_popped = transfer ? count : count - 2'd1;
-  assign count_next = out_pop ? count_if_popped : count_if_held;
+  // Count entries. in_valid comes from the fabric pin late in the cycle,
+  // so each next value is prepared for both cases and the transfer only
+  // picks one, which keeps the input one gate from its flip-flops.
+  assign count_if_transfer = out_pop ? count : count + 2'd1;
+  assign count_if_idle = out_pop ? count - 2'd1 : count;
+  assign count_next = transfer ? count_if_transfer : count_if_idle;
+  assign valid_if_transfer = count_if_transfer != 2'd0;
+  assign valid_if_idle = count_if_idle != 2'd0;
+  assign ready_if_transfer = count_if_transfer != 2'd2;
+  assign ready_if_idle = count_if_idle != 2'd2;
 
   // Load the free entry under the write pointer on every ready cycle, so the
   // input pins go straight into flip-flops and in_valid only moves pointers.
@@ -68,7 +77,7 @@ module skid_buffer #(
         header_entry <= ~header_entry;
       end
       count <= count_next;
-      valid_q <= count_next != 2'd0;
+      valid_q <= transfer ? valid_if_transfer : valid_if_idle;
     end
   end
 
@@ -79,7 +88,7 @@ module skid_buffer #(
     if (!release_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= count_next != 2'd2;
+      ready_q <= transfer ? ready_if_transfer : ready_if_idle;
     end
   end
 
