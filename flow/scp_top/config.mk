@@ -94,6 +94,13 @@ export ECO_SETUP_MARGIN = 20
 # sign-off, and FF hold about 9 ps worse.
 export ECO_TRIM_SETUP = 10
 export ECO_TRIM_HOLD = 10
+# The fabric inputs are then timed in two extractions, the flow's own and
+# one with the kit's rules alone, which read the wide clock trunk at
+# minimum width as sign-off does, and mended in three rounds by threshold
+# swaps and delay cells, to 3 ps past zero in each.
+export BALANCE_ROUNDS = 3
+export BALANCE_SETUP_MARGIN = 3
+export BALANCE_HOLD_MARGIN = 3
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -42,7 +42,8 @@ $(TOP)/keys/clock: $(TOP)/keys/cts FORCE
 	$(call update_key,$@,$< flow/scp_top/clock_report.tcl $(TOP_PORT_VIEWS)/scp_port_typical.lib,$(TOP_PORT_INSERTION))
 
 $(TOP)/keys/route: $(TOP)/keys/cts FORCE
-	$(call update_key,$@,$< flow/scripts/route_eco.tcl,)
+	$(call update_key,$@,$< flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/port_paths.tcl \
+  flow/scripts/signoff_extract.tcl scripts/port_balance.py,)
 
 $(TOP)/keys/final: $(TOP)/keys/route FORCE
 	$(call update_key,$@,$< $(TOP_PORT_GDS),)
@@ -88,6 +89,8 @@ $(TOP)/stamps/route: $(TOP)/keys/route $(TOP)/stamps/cts
 	@echo "routing: scp_top"
 	@$(TOP_ORFS) do-route > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
 	@grep -h "overflow\|Total wire length\|Number of violations" $(TOP)/route.log | tail -6
+	@grep -h "^port_balance: round" $(TOP)/route.log | tail -5
+	@rm -f $(TOP_ORFS_RESULTS)/balance/*.odb $(TOP_ORFS_RESULTS)/balance/*.def $(TOP_ORFS_RESULTS)/balance/*.spef
 	@touch $@
 
 # Write the final database, DEF and netlist, and merge the GDS with the partition's

@@ -7,8 +7,9 @@ foreach lib $::env(REPORT_LIBS) {
 read_db $::env(REPORT_DB)
 if {[info exists ::env(REPORT_PARASITICS)]} {
     set ::clock_tree_built 1
+} else {
+    read_sdc $::env(REPORT_SDC)
 }
-read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Estimate the wires of a placed layout or extract those of a routed one
@@ -22,6 +23,13 @@ if {[info exists ::env(REPORT_SPEF)]} {
     read_spef $spef
 } else {
     estimate_parasitics -placement
+}
+
+# Read the routed layout's constraints after its wires
+# The port budgets count from the mean clock arrival, which the wires
+# move, as sign-off reads them.
+if {[info exists ::env(REPORT_PARASITICS)]} {
+    read_sdc $::env(REPORT_SDC)
 }
 
 set report [open $::env(REPORT_FILE) w]

@@ -91,3 +91,8 @@ global_route -end_incremental
 
 # Route the changed nets
 detailed_route {*}$::all_args
+
+# Balance the fabric inputs against the sign-off extraction
+if {[info exists ::env(BALANCE_ROUNDS)]} {
+    source [file dirname [info script]]/port_balance.tcl
+}
