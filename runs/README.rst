@@ -249,3 +249,23 @@ commit of its inputs.
      - 0
      -
      - 190,073
+   * - `Top sign-off, fourth whole run <top-signoff-4.rst>`_
+     - top
+     - whole sign-off run on the layout of 9974491, stopped at 3 h 10 min with no verdict: DRC and all checks before it pass; timing sessions need about 2 h 30 min each
+     -
+     -
+     - -11.0 (FF, two sessions)
+     - 0
+     - 0
+     -
+     -
+   * - `Top fabric port balance <top-port-balance.rst>`_
+     - top
+     - detailed route with the port balance stage and the skid buffer change; timed on the flow's extraction and on the kit's rules alone
+     - +20.1 (flow); +4.1 (kit's rules)
+     - 0
+     - +7.4 (FF, flow); +3.6 (FF, kit's rules)
+     - 0
+     - 0
+     - 248,983
+     - 193,676

@@ -2,10 +2,12 @@
 # (make scp_top-feed).
 include = ["signoff/scp_top.limits.toml", "signoff/scp_top.feed.toml"]
 design = "designs/scp_top.json"
-# A timing session of the top took up to about 90 minutes on one core
-# while the DRC windows shared the machine, past the 60 minutes that the
-# third whole run allowed it.
-patience = 6
+# A timing session of the top in 200g or 100g at FF writes its reports in
+# about 30 minutes and then lists every pin that the clock and pulse-width
+# checks judge. In the fourth whole run that listing would have ended
+# about 2 h 30 min after the session's start, so a session gets twelve
+# times the command's base time-out (four hours).
+patience = 12
 
 [files]
 synth = "build/scp_top/synth/scp_top.v"

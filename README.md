@@ -12,48 +12,57 @@ eight copies of one hardened port partition (`scp_port`) under a top level
 
 The design is **not signed off**. Both levels are routed to GDS with 0
 router violations and no overflow, from the RTL frozen at commit d281a89
-(see [RTL freeze](runs/rtl-freeze.rst)), and both are full scan. The
+with one later change to the plane slices' input buffer (see
+[RTL freeze](runs/rtl-freeze.rst)), and both are full scan. The
 partition's last whole sign-off run gave SIGNOFF OPEN, with only the
 mutant check open (a listed fault of the sign-off command; see
-[partition sign-off, fourth run](runs/port-signoff-4.rst)). The top's third whole
-sign-off run, on the layout of commit 9974491, gave SIGNOFF FAIL: every
-check that reads files passed (DRC, LVS, IR drop, routing, placement,
-power, bench, mutants, crossings), the timing checks were cut off by the
-command's 60-minute limit on a session, and its timing reports show the
-fabric-input misses that a fault of the command's extraction causes (see
-[top sign-off, third run](runs/top-signoff-3.rst) and
-[top port timing under the sign-off extraction](runs/top-extraction.rst)). The table gives each
-target against its measured figure and the run that made it. Unless a row
-says otherwise, the figures and the picture come from the layouts built
-from commit 9974491; the partition's layout is the same as at commit
-56b4121.
+[partition sign-off, fourth run](runs/port-signoff-4.rst)). The top's
+third whole sign-off run, on the layout of commit 9974491, passed every
+check that reads files (DRC, LVS, IR drop, routing, placement, power,
+bench, mutants, crossings) and read -12.0 ps of setup and -11.0 ps of hold
+on fabric inputs, from the command's extraction of the wide clock trunk at
+minimum width (see [top sign-off, third run](runs/top-signoff-3.rst) and
+[top port timing under the sign-off extraction](runs/top-extraction.rst)).
+Its fourth run showed that the command's timing sessions of the top take
+about 2 h 30 min each, so that no whole run has yet judged the top's
+timing checks (see [top sign-off, fourth run](runs/top-signoff-4.rst)).
+The present top layout balances the fabric ports for that extraction:
+timing sessions on it meet by +4.1 ps of setup and +3.6 ps of hold in
+every mode and corner, though the command itself has not judged it (see
+[top fabric port balance](runs/top-port-balance.rst)). The table gives
+each target against its measured figure and the run that made it. Unless
+a row says otherwise, the top's figures and the picture come from the
+layout built from the commit that added this paragraph, and the
+partition's from the layouts of commit 9974491 (the same partition layout
+as at commit 56b4121).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | +16.9 ps in every mode (sign-off slack check) | [partition sign-off, fourth run](runs/port-signoff-4.rst) |
-| core clock setup, top | as above | routed, extracted: WNS +5.3 ps in the flow's report; the sign-off command reads -12.0 ps at SS and -11.0 ps of hold at FF on fabric inputs, from its extraction of the wide clock trunk at minimum width (listed as a fault of the command, the flow's report standing in); reset bound met by 60.7 ps | [top hold trim](runs/top-hold-trim.rst), [top sign-off, third run](runs/top-signoff-3.rst), [top port timing under the sign-off extraction](runs/top-extraction.rst) |
-| hold | 10 ps uncertainty, SS and FF | partition: +7.4 ps at FF, +26.1 ps at SS (sign-off); top: +47.4 ps at SS, +13.2 ps at FF (flow report) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top hold trim](runs/top-hold-trim.rst) |
-| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -30.5 to -52.5 ps, asynchronous -60.0 ps (partition 7's reset synchronizer), the same reset bound in shift -16.4 ps; core_clk setup met (+5.4 ps); hold met at FF (+8.1 ps, shift +5.4 ps) | `make check-flat-timing` |
+| core clock setup, top | as above | routed, extracted: WNS +20.1 ps in the flow's report; +4.1 ps in every mode at SS in sessions on the kit's rules alone, as the sign-off command extracts (not yet judged by the command, listed); reset bound met by 115.5 ps. On the layout of 9974491 the command read -12.0 ps | [top fabric port balance](runs/top-port-balance.rst), [top sign-off, third run](runs/top-signoff-3.rst) |
+| hold | 10 ps uncertainty, SS and FF | partition: +7.4 ps at FF, +26.1 ps at SS (sign-off); top: +33.7 ps at SS, +7.4 ps at FF (flow report), +3.6 ps at FF in sessions on the kit's rules alone | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top fabric port balance](runs/top-port-balance.rst) |
+| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -30.0 to -52.7 ps, asynchronous -79.9 ps (partition 7's reset synchronizer), the same reset bound in shift -22.0 ps; core_clk setup met (+17.1 ps); hold met at FF (+7.4 ps, shift +5.4 ps) | `make check-flat-timing` |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench check, `test=workload`, of [partition sign-off, fourth run](runs/port-signoff-4.rst) and [top sign-off, third run](runs/top-signoff-3.rst) |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
 | partition cells | about 32,000 | 87,779 synthesized, 101,118 routed (build of 9974491) | [partition full scan](runs/port-full-scan.rst) |
-| top cells | about 35,000 | 190,145 routed (73,458 without buffers and ties) | `make scp_top-routed-report` |
+| top cells | about 35,000 | 193,676 routed (73,669 without buffers and ties) | `make scp_top-routed-report` |
 | die | about 4:1 | 1,270.08 x 317.52 um (4.0:1), fixed at RTL freeze | [RTL freeze](runs/rtl-freeze.rst) |
 | partition starting utilization | 60% | 60.0% (147.096 x 170.1 um, fixed at RTL freeze) | [RTL freeze](runs/rtl-freeze.rst) |
 | channels between partitions | 12 um or less | 11.88 um | [top route](runs/top-route.rst) |
-| core clock insertion, skew, flat | 650 ps, 120 ps | 623.5 ps, skew 45.4 ps, flat at SS | `make check-clocks` |
+| core clock insertion, skew, flat | 650 ps, 120 ps | 626.1 ps, skew 42.7 ps, flat at SS | `make check-clocks` |
 | core clock insertion in a partition | 230 ps at SS (the partition's share) | 253.9 ps, spread 59.1 ps (missed, listed) | `make scp_port-routed-report` |
-| line clock insertion, skew | 400 ps, 60 ps | 225.3 ps, skew 14.1 ps, flat at SS in both mux positions | `make check-clocks` |
-| SLVT share | 25% of cells a level | 13.8% partition, 19.4% top (routed, clock network included); 129 SLVT flip-flops in the partition (missed, listed) | `make check-slvt` |
+| line clock insertion, skew | 400 ps, 60 ps | 225.2 ps, skew 14.1 ps, flat at SS in both mux positions | `make check-clocks` |
+| SLVT share | 25% of cells a level | 13.8% partition, 21.0% top (routed, clock network included); 129 SLVT flip-flops in the partition and 9 at the top (missed, listed) | `make check-slvt` |
 | scan chains | full scan, every chain shifts | every flip-flop on a chain; 4 partition chains, 16 top chains: all shift a pattern through | `make check-scan-port check-scan-top` |
-| static IR drop | 1.0% partition, 2.0% top | partition: 0.70% on the worst rail, sign-off; top: 1.39% (9.7 mV) on the worst rail, sign-off (an estimate, at 1.5 mW a macro) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top sign-off, third run](runs/top-signoff-3.rst) |
+| static IR drop | 1.0% partition, 2.0% top | partition: 0.70% on the worst rail, sign-off; top: 1.39% (9.7 mV) on the worst rail, sign-off on the layout of 9974491 (an estimate, at 1.5 mW a macro; the present layout's grid is the same and not yet measured) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top sign-off, third run](runs/top-signoff-3.rst) |
 | equivalence of the routed netlists | proved | both levels proved equal to their RTL | `make scp_port-equivalence-routed scp_top-equivalence-routed` |
 
 Figures that rest on the SRAM macros' typical-only timing view are
 estimates. Rows that name a make target give figures from that target's
-run on the layouts of commit 9974491.
+run on the top layout of the commit that added the port balance and on
+the partition layout of commit 9974491.
 
 ## Status
 
@@ -83,34 +92,43 @@ Closed:
   partition kept as written, since the partition's own run draws its
   mutants.
 - The routed ECO takes hold buffers off paths that miss setup where FF
-  hold keeps its margin without them, which closed the top's routed setup
-  (+5.3 ps, see [top hold trim](runs/top-hold-trim.rst)).
+  hold keeps its margin without them (see
+  [top hold trim](runs/top-hold-trim.rst)), and then balances the fabric
+  ports in two extractions, the flow's and one with the kit's rules alone
+  as sign-off reads the layout, by threshold swaps and delay cells: in
+  the latter every mode and corner meets (+4.1 ps setup, +3.6 ps hold; see
+  [top fabric port balance](runs/top-port-balance.rst)).
 
 Open (the items the sign-off command or the project's scripts judge stand
 in `signoff/pending` with their figures):
 
-- The top's third whole sign-off run gave SIGNOFF FAIL, since its
-  timing sessions ran past the command's 60 minutes beside the DRC (see
-  [top sign-off, third run](runs/top-signoff-3.rst)). The configuration
-  now allows them longer; a whole run with it has not been made.
+- No whole sign-off run has judged the top's timing checks. The
+  command's timing sessions of the top take about 2 h 30 min each, and
+  nine of them at 4.9 GB cannot run side by side, so a whole run of the
+  top needs about nine hours; the third run cut them off at 60 minutes and
+  the fourth was stopped (see
+  [top sign-off, fourth run](runs/top-signoff-4.rst); `tool:` rows for
+  each timing check). The configuration now allows four hours a session.
+  The sign-off command has not been run on the present top layout, and
+  the top bench has not been run on its changed input buffer, which is
+  proved equivalent to the old one.
 - The top's gate-level runs fail from random starts: at the top the
   sign-off command simulates each partition as its RTL, and a flip-flop
   whose asynchronous clear starts asserted never sees an edge in that
   simulation (a `tool:` row, seen again with the command's version 1.6d).
   From all ones the runs pass.
-- The top's fabric inputs at sign-off: -12.0 ps of setup at SS and
-  -11.0 ps of hold at FF. The command's extraction reads the 0.16 um
-  clock trunk at the resistance of a minimum-width wire (a `tool:` row);
-  the flow's width-aware report stands in (+5.3 ps, +13.2 ps at FF). Two
-  ECO trials against the command's extraction did not close it; the
-  control inputs of the plane slices need a shorter path.
+- The top's fabric inputs at sign-off: on the layout of 9974491 the
+  command read -12.0 ps of setup at SS and -11.0 ps of hold at FF, since
+  its extraction reads the 0.16 um clock trunk at the resistance of a
+  minimum-width wire (a `tool:` row). The present layout meets in sessions
+  on that extraction; the row stays until the command judges it.
 - The flat timing misses (see the table).
 - The partition's core_clk insertion (253.9 ps against its 230 ps share;
   the flat insertion meets 650 ps with it). A trial reached 236.2 ps, but
   the top built on it failed detailed routing, so it was taken back (see
   [partition clock insertion](runs/port-clock-reset.rst)).
-- The routed partition holds 129 SLVT flip-flops, which the plan does not
-  allow; the floorplan's setup repair puts them in (see
+- The routed partition holds 129 SLVT flip-flops and the top 9, which
+  the plan does not allow; the flow's setup repairs put them in (see
   [SLVT flip-flops](runs/slvt-flops.rst)).
 - The partition's mutant check cannot run: the sign-off command's mutant
   flow simulates a netlist that it misreads (a `tool:` row, seen again
