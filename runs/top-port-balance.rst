@@ -81,8 +81,10 @@ transfer picks last, one gate from the flip-flops. The old and new
 modules were proved equivalent, register for register, with Yosys's
 equivalence passes at a 16-bit width (a copy with one comparison changed
 failed the same proof). The top's routed netlist is proved equal to the
-new RTL (``make scp_top-equivalence-routed``). The bench was not run
-again on the new RTL.
+new RTL (``make scp_top-equivalence-routed``). On the new RTL the
+sign-off command's lock, design and bench checks pass (``--only
+lock,design,bench``: 32 of 32 bench items, 1,787 s, lowest port
+216.49 Gb/s and fan-in 212.82 Gb/s, as before).
 
 Result
 ------
@@ -143,5 +145,5 @@ ps):
      - +150.9, +3.6
      - +440.4, +3.7
 
-Not run on this layout: the sign-off command, CI, and the bench on the
-new RTL.
+Not run on this layout: the sign-off command's layout and timing checks,
+and CI.

@@ -109,9 +109,9 @@ in `signoff/pending` with their figures):
   the fourth was stopped (see
   [top sign-off, fourth run](runs/top-signoff-4.rst); `tool:` rows for
   each timing check). The configuration now allows four hours a session.
-  The sign-off command has not been run on the present top layout, and
-  the top bench has not been run on its changed input buffer, which is
-  proved equivalent to the old one.
+  The sign-off command's layout checks have not been run on the present
+  top layout; its lock, design and bench checks pass on the changed RTL
+  (32 of 32 bench items, 216.49 Gb/s lowest port).
 - The top's gate-level runs fail from random starts: at the top the
   sign-off command simulates each partition as its RTL, and a flip-flop
   whose asynchronous clear starts asserted never sees an edge in that
