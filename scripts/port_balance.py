@@ -123,26 +123,26 @@ def swap(cell, new):
 
 
 REGISTER = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)")
+FASTER = {"R": ["L", "SL"], "L": ["SL"], "SL": []}
+SLOWER = {"SL": ["L", "R"], "L": ["R"], "R": []}
+
+
+# List the same cell in other thresholds, in the given order
+# Registers and clock gates keep their threshold.
+def thresholds(kind, order):
+    match = VT.match(kind)
+    if REGISTER.match(kind) or not match or kind not in slow:
+        return []
+    stem, vt = match.groups()
+    return [stem + other for other in order[vt] if stem + other in slow]
 
 
 def faster(kind):
-    match = VT.match(kind)
-    if REGISTER.match(kind):
-        return []
-    if not match:
-        return []
-    stem, vt = match.groups()
-    return [stem + other for other in {"R": ["L", "SL"], "L": ["SL"], "SL": []}[vt] if stem + other in slow and kind in slow]
+    return thresholds(kind, FASTER)
 
 
 def slower(kind):
-    match = VT.match(kind)
-    if REGISTER.match(kind):
-        return []
-    if not match:
-        return []
-    stem, vt = match.groups()
-    return [stem + other for other in {"SL": ["L", "R"], "L": ["R"], "R": []}[vt] if stem + other in slow and kind in slow]
+    return thresholds(kind, SLOWER)
 
 
 # Swap thresholds on paths short of setup
