@@ -32,7 +32,7 @@ every mode and corner, though the command itself has not judged it (see
 [top fabric port balance](runs/top-port-balance.rst)). The table gives
 each target against its measured figure and the run that made it. Unless
 a row says otherwise, the top's figures and the picture come from the
-layout built from the commit that added this paragraph, and the
+layout built from commit bed73ab, which added the port balance, and the
 partition's from the layouts of commit 9974491 (the same partition layout
 as at commit 56b4121).
 
@@ -61,8 +61,8 @@ as at commit 56b4121).
 
 Figures that rest on the SRAM macros' typical-only timing view are
 estimates. Rows that name a make target give figures from that target's
-run on the top layout of the commit that added the port balance and on
-the partition layout of commit 9974491.
+run on the top layout of commit bed73ab and on the partition layout of
+commit 9974491.
 
 ## Status
 
@@ -70,7 +70,8 @@ Closed:
 
 - The specification, the interface, the integration notes and the design
   review table, in `doc/`.
-- The RTL of both levels at full size, frozen, with the reference model
+- The RTL of both levels at full size, frozen, with one change after the
+  freeze to the plane slices' input buffer, and with the reference model
   and the self-checking benches of both levels, which pass the sign-off
   command's design, bench and coverage checks (90% of lines and branches,
   in CI).
