@@ -131,19 +131,32 @@ foreach p $ports {
 # the framer's clock and no hold check.
 set all_framer_in [get_ports {fr*_in_valid fr*_in_trib* fr*_in_count* fr*_in_data* fr*_out_ready}]
 set all_framer_out [get_ports {fr*_out_valid fr*_out_trib* fr*_out_count* fr*_out_data* fr*_in_ready}]
+# In the sign-off modes the output exceptions start at the partitions'
+# clock pins of the other clocks, which launch every such path, and not at
+# the clocks themselves. An exception from core_clk marks every core_clk
+# path in the timer, and reading this file then took 27 minutes in place
+# of under three. The live mode, which synthesis reads, keeps the clocks:
+# synthesis takes a partition's clock pin on the ideal clock net as the
+# whole net, and then left 9,168 flip-flops without a clock gate. Flat
+# timing, which links the partitions' netlists, keeps them too, since the
+# clock pin of a hierarchical instance launches nothing.
 set framer_sides [dict get {200g {a} 100g {b} live {a b} shift {}} $mode]
 foreach side $framer_sides {
     set own [get_clocks line_${side}_clk_*]
     set other [get_clocks [list line_[dict get {a b b a} $side]_clk_* core_clk]]
+    set launch $other
+    if {$mode ne "live" && ![get_property [lindex [get_cells u_port0] 0] is_hierarchical]} {
+        set launch [get_pins [list u_port*/line_[dict get {a b b a} $side]_clk u_port*/core_clk]]
+    }
     set bound [expr {$side eq "a" ? $line_a_period : $line_b_period}]
     # Bound the framer inputs into the partitions' other clocks.
     set_max_delay -ignore_clock_latency $bound -from $own -through $all_framer_in -to $other
     # Skip hold on the framer inputs into the partitions' other clocks.
     set_false_path -hold -from $own -through $all_framer_in -to $other
     # Bound the framer outputs from the partitions' other clocks.
-    set_max_delay -ignore_clock_latency $bound -from $other -through $all_framer_out -to $own
+    set_max_delay -ignore_clock_latency $bound -from $launch -through $all_framer_out -to $own
     # Skip hold on the framer outputs from the partitions' other clocks.
-    set_false_path -hold -from $other -through $all_framer_out -to $own
+    set_false_path -hold -from $launch -through $all_framer_out -to $own
 }
 
 # Scan ports

@@ -42,7 +42,7 @@ $(TOP)/keys/clock: $(TOP)/keys/cts FORCE
 	$(call update_key,$@,$< flow/scp_top/clock_report.tcl $(TOP_PORT_VIEWS)/scp_port_typical.lib,$(TOP_PORT_INSERTION))
 
 $(TOP)/keys/route: $(TOP)/keys/cts FORCE
-	$(call update_key,$@,$< flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/port_paths.tcl \
+	$(call update_key,$@,$< $(TOP_MODE_SDC) flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/port_paths.tcl \
   flow/scripts/signoff_extract.tcl scripts/port_balance.py,)
 
 $(TOP)/keys/final: $(TOP)/keys/route FORCE
