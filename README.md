@@ -159,9 +159,12 @@ through routing at both levels, equivalence of each netlist to its RTL,
 the floorplan, scan, reset, slack, flat timing, clock and SLVT checks, and
 the early sign-off on each placed layout. It ends with a line of passed and
 failed steps; a step whose key stands in `signoff/pending` is a listed
-miss. It takes well over the 30 minutes aimed at, most of it in the top's
-early sign-off. `.ci/run` installs
-what these use and runs it. A stage reruns when the content of its inputs
+miss. The bench runs and the early sign-off runs go beside the layout
+flow, which runs one make step at a time. The last whole CI run, with
+every step in sequence, took 8,292 s against the 30 minutes aimed at,
+most of it in the top's early sign-off and bench; the parallel sequence
+has not yet had a whole run. `.ci/run` installs what these use and runs
+it. A stage reruns when the content of its inputs
 changes, not their dates.
 
 ## Layout of the repository
