@@ -269,3 +269,23 @@ commit of its inputs.
      - 0
      - 248,983
      - 193,676
+   * - `Top timing sessions <top-timing-sessions.rst>`_
+     - top
+     - the framer output exceptions start at the partitions' clock pins in the sign-off modes; sessions of the timer on the layout of bed73ab, and a rebuild from commit 0c028e0 that gave the same DEF byte for byte
+     - +171.76 (FF, 200g, both forms)
+     -
+     - +7.39 (FF, 200g, both forms)
+     - 0
+     - 0
+     - 248,983
+     - 193,676
+   * - `Top sign-off, fifth whole run <top-signoff-5.rst>`_
+     - top
+     - whole sign-off run on the layout of bed73ab rebuilt at 0c028e0: slack, corners, parasitics, electrical, bench, mutants, crossings, power, grid, placement and macros pass; gate-level runs open (listed); clock, constraint and exception checks wait on three-hour audit sessions
+     - +2.9
+     - 0
+     - +3.9 (FF)
+     - 0
+     -
+     - 248,983
+     - 193,676

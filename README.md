@@ -17,19 +17,15 @@ with one later change to the plane slices' input buffer (see
 partition's last whole sign-off run gave SIGNOFF OPEN, with only the
 mutant check open (a listed fault of the sign-off command; see
 [partition sign-off, fourth run](runs/port-signoff-4.rst)). The top's
-third whole sign-off run, on the layout of commit 9974491, passed every
-check that reads files (DRC, LVS, IR drop, routing, placement, power,
-bench, mutants, crossings) and read -12.0 ps of setup and -11.0 ps of hold
-on fabric inputs, from the command's extraction of the wide clock trunk at
-minimum width (see [top sign-off, third run](runs/top-signoff-3.rst) and
-[top port timing under the sign-off extraction](runs/top-extraction.rst)).
-Its fourth run showed that the command's timing sessions of the top take
-about 2 h 30 min each, so that no whole run has yet judged the top's
-timing checks (see [top sign-off, fourth run](runs/top-signoff-4.rst)).
-The present top layout balances the fabric ports for that extraction:
-timing sessions on it meet by +4.1 ps of setup and +3.6 ps of hold in
-every mode and corner, though the command itself has not judged it (see
-[top fabric port balance](runs/top-port-balance.rst)). The table gives
+fifth whole sign-off run, on the layout of commit bed73ab (rebuilt byte
+for byte from commit 0c028e0), is the first whose timing sessions all
+ended: the slack check passes in every mode at every corner, with +2.9 ps
+of setup at SS and +3.9 ps of hold at FF on the fabric inputs, and every
+other check that ended passed except the gate-level runs, a listed fault
+of the command (see [top sign-off, fifth run](runs/top-signoff-5.rst)).
+Its clock, constraint and exception checks wait on audit sessions of
+about three hours each, so that run had not given a verdict when this
+commit was made. The table gives
 each target against its measured figure and the run that made it. Unless
 a row says otherwise, the top's figures and the picture come from the
 layout built from commit bed73ab, which added the port balance, and the
@@ -41,8 +37,8 @@ as at commit 56b4121).
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | +16.9 ps in every mode (sign-off slack check) | [partition sign-off, fourth run](runs/port-signoff-4.rst) |
-| core clock setup, top | as above | routed, extracted: WNS +20.1 ps in the flow's report; +4.1 ps in every mode at SS in sessions on the kit's rules alone, as the sign-off command extracts (not yet judged by the command, listed); reset bound met by 115.5 ps. On the layout of 9974491 the command read -12.0 ps | [top fabric port balance](runs/top-port-balance.rst), [top sign-off, third run](runs/top-signoff-3.rst) |
-| hold | 10 ps uncertainty, SS and FF | partition: +7.4 ps at FF, +26.1 ps at SS (sign-off); top: +33.7 ps at SS, +7.4 ps at FF (flow report), +3.6 ps at FF in sessions on the kit's rules alone | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top fabric port balance](runs/top-port-balance.rst) |
+| core clock setup, top | as above | +2.9 ps in every mode (sign-off slack check; the flow's own report reads +20.1 ps); on the layout of 9974491 the command read -12.0 ps | [top sign-off, fifth run](runs/top-signoff-5.rst), [top sign-off, third run](runs/top-signoff-3.rst) |
+| hold | 10 ps uncertainty, SS and FF | partition: +7.4 ps at FF, +26.1 ps at SS (sign-off); top: +3.9 ps at FF, +32.1 ps at SS (sign-off) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top sign-off, fifth run](runs/top-signoff-5.rst) |
 | flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -30.0 to -52.7 ps, asynchronous -79.9 ps (partition 7's reset synchronizer), the same reset bound in shift -22.0 ps; core_clk setup met (+17.1 ps); hold met at FF (+7.4 ps, shift +5.4 ps) | `make check-flat-timing` |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench) | bench check, `test=workload`, of [partition sign-off, fourth run](runs/port-signoff-4.rst) and [top sign-off, third run](runs/top-signoff-3.rst) |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
@@ -96,33 +92,31 @@ Closed:
   hold keeps its margin without them (see
   [top hold trim](runs/top-hold-trim.rst)), and then balances the fabric
   ports in two extractions, the flow's and one with the kit's rules alone
-  as sign-off reads the layout, by threshold swaps and delay cells: in
-  the latter every mode and corner meets (+4.1 ps setup, +3.6 ps hold; see
-  [top fabric port balance](runs/top-port-balance.rst)).
+  as sign-off reads the layout, by threshold swaps and delay cells. The
+  sign-off command's slack check then passes in every mode and corner
+  (+2.9 ps setup, +3.9 ps hold; see
+  [top fabric port balance](runs/top-port-balance.rst) and
+  [top sign-off, fifth run](runs/top-signoff-5.rst)).
+- The top's constraints read in under three minutes a session in the
+  sign-off modes, in place of 27, with every endpoint's slack unchanged
+  (see [top timing sessions](runs/top-timing-sessions.rst)).
 
 Open (the items the sign-off command or the project's scripts judge stand
 in `signoff/pending` with their figures):
 
-- No whole sign-off run has judged the top's timing checks. The
-  command's timing sessions of the top take about 2 h 30 min each, and
-  nine of them at 4.9 GB cannot run side by side, so a whole run of the
-  top needs about nine hours; the third run cut them off at 60 minutes and
-  the fourth was stopped (see
-  [top sign-off, fourth run](runs/top-signoff-4.rst); `tool:` rows for
-  each timing check). The configuration now allows four hours a session.
-  The sign-off command's layout checks have not been run on the present
-  top layout; its lock, design and bench checks pass on the changed RTL
-  (32 of 32 bench items, 216.49 Gb/s lowest port).
+- No whole sign-off run has judged the top's clock, constraint and
+  exception checks. They read one audit session a mode, which traces each
+  of the top's 9,028 ports by its own path search at about 100 ports a
+  minute, about three hours a session (a `tool:` row for each; see
+  [top sign-off, fifth run](runs/top-signoff-5.rst)). The slack,
+  corner, parasitic and electrical checks pass in that run.
+- The top's `levels` check: the partition's whole run was made in an
+  earlier build folder and has not been repeated beside the top's.
 - The top's gate-level runs fail from random starts: at the top the
   sign-off command simulates each partition as its RTL, and a flip-flop
   whose asynchronous clear starts asserted never sees an edge in that
   simulation (a `tool:` row, seen again with the command's version 1.6d).
   From all ones the runs pass.
-- The top's fabric inputs at sign-off: on the layout of 9974491 the
-  command read -12.0 ps of setup at SS and -11.0 ps of hold at FF, since
-  its extraction reads the 0.16 um clock trunk at the resistance of a
-  minimum-width wire (a `tool:` row). The present layout meets in sessions
-  on that extraction; the row stays until the command judges it.
 - The flat timing misses (see the table).
 - The partition's core_clk insertion (253.9 ps against its 230 ps share;
   the flat insertion meets 650 ps with it). A trial reached 236.2 ps, but
