@@ -281,7 +281,7 @@ commit of its inputs.
      - 193,676
    * - `Top sign-off, fifth whole run <top-signoff-5.rst>`_
      - top
-     - whole sign-off run on the layout of bed73ab rebuilt at 0c028e0: slack, corners, parasitics, electrical, bench, mutants, crossings, power, grid, placement and macros pass; gate-level runs open (listed); clock, constraint and exception checks wait on three-hour audit sessions
+     - whole sign-off run on the layout of bed73ab rebuilt at 0c028e0, stopped at 3 h 03 min with no verdict: slack, corners, parasitics, electrical, DRC, bench, mutants, crossings, power, grid, placement and macros pass; gate-level runs open (listed); clock, constraint and exception checks wait on three-hour audit sessions
      - +2.9
      - 0
      - +3.9 (FF)

@@ -10,7 +10,9 @@ timing sessions <top-timing-sessions.rst>`_. It was started at 19:47 with
 
    signoff run signoff/scp_top.toml --out build/signoff/scp_top -j 10 --record
 
-and is the first whole run whose timing sessions all ended.
+and is the first whole run whose timing sessions all ended. It was
+stopped by hand at 22:50 (3 h 03 min), with no verdict, when its audit
+sessions were seen to need more time than the machine had left.
 
 Checks that ended
 -----------------
@@ -38,6 +40,11 @@ Checks that ended
            note: paths that touch fakeregfile_128x64 are estimates: the timing
            views are typical only
    PASS  corners      14 of 14 items passed, 6147 s
+   PASS  drc          3 of 3 items passed, 9137 s
+           note: the deck ran on 820 of the die's 4096 windows; --seed draws
+           others
+           note: 690185 markers lie in 16 rules that stock blocks break too,
+           and are not judged
 
 The gate-level runs fail as listed under ``scp_top:gatesim``, with the
 same 24 failures as the run of ``--only gatesim`` before it.
@@ -85,7 +92,17 @@ Audit sessions
 The checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` read
 one audit session a mode, which traces each of the top's 9,028 ports by a
 path search of its own, before and after the exceptions. The 200g and
-shift audits traced about 100 ports a minute (3,522 and 2,657 ports after
-36 and 28 minutes), so each needs about three hours, and the 100g audit
-waited for memory behind them. These four checks stand in
-``signoff/pending`` as a limit of the command.
+shift audits traced about 110 ports a minute: when the run was stopped
+they had passed 8,074 and 7,840 ports of their first pass, after 78 and
+70 minutes, so each needs about three hours. The 100g audit had not
+started, and neither had LVS, the second rail's IR drop or the routing
+check, which waited for memory behind the audits. These four checks
+stand in ``signoff/pending`` as a limit of the command.
+
+What followed
+-------------
+
+LVS, IR drop and routing were run on the same layout by ``signoff run
+signoff/scp_top.toml --only lvs,ir,routing``. Not run on this layout: the
+four checks above, ``levels`` (the partition's whole run lies in an
+earlier build folder), and a whole run with a verdict.

@@ -68,3 +68,9 @@ GDS in 25 minutes on four threads) gave a DEF byte for byte equal to that
 of commit bed73ab, with the same routed report (+20.1 ps setup at SS,
 +7.4 ps hold at FF). The route stage now also reruns when a mode's
 constraints change, since its port balance reads them.
+
+Flat timing, which keeps the clock form since the partitions are
+hierarchical there, was run again on the rebuilt layout (``make
+check-flat-timing check-clocks``) and gave the same figures as before:
+-79.9 ps on the asynchronous bound, -30.0 to -52.7 ps on line_a_clk,
+-22.0 ps in shift, and 626.1 ps of flat core_clk insertion.

@@ -24,8 +24,8 @@ of setup at SS and +3.9 ps of hold at FF on the fabric inputs, and every
 other check that ended passed except the gate-level runs, a listed fault
 of the command (see [top sign-off, fifth run](runs/top-signoff-5.rst)).
 Its clock, constraint and exception checks wait on audit sessions of
-about three hours each, so that run had not given a verdict when this
-commit was made. The table gives
+about three hours each, so the run was stopped at 3 h 03 min without a
+verdict. The table gives
 each target against its measured figure and the run that made it. Unless
 a row says otherwise, the top's figures and the picture come from the
 layout built from commit bed73ab, which added the port balance, and the
