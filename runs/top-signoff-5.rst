@@ -102,7 +102,23 @@ stand in ``signoff/pending`` as a limit of the command.
 What followed
 -------------
 
-LVS, IR drop and routing were run on the same layout by ``signoff run
-signoff/scp_top.toml --only lvs,ir,routing``. Not run on this layout: the
-four checks above, ``levels`` (the partition's whole run lies in an
-earlier build folder), and a whole run with a verdict.
+LVS, IR drop and routing were then run on the same layout by
+``signoff run signoff/scp_top.toml --only lvs,ir,routing --out
+build/signoff/top-layout -j 12``, from 22:51:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1534 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced
+           to the cells' pins, and no device was extracted
+   PASS  ir           2 of 2 items passed, 5684 s
+           note: static, with ideal supplies: VDD at the 3525 points of
+           power.sources; VSS at the 3290 points of power.sources
+
+The worst static drop is 0.88% on VDD and 0.92% on VSS, against 2.0%
+(an estimate, since the macros' power is the 1.5 mW a macro that the
+specification gives). The routing check had not ended at 00:38, when the
+run was left to the end of the working session. Not run on this layout:
+the four checks above, the routing check to its end, ``levels`` (the
+partition's whole run lies in an earlier build folder), and a whole run
+with a verdict.

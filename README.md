@@ -22,7 +22,8 @@ for byte from commit 0c028e0), is the first whose timing sessions all
 ended: the slack check passes in every mode at every corner, with +2.9 ps
 of setup at SS and +3.9 ps of hold at FF on the fabric inputs, and every
 other check that ended passed except the gate-level runs, a listed fault
-of the command (see [top sign-off, fifth run](runs/top-signoff-5.rst)).
+of the command, and LVS and IR drop pass in a run of those checks alone
+(see [top sign-off, fifth run](runs/top-signoff-5.rst)).
 Its clock, constraint and exception checks wait on audit sessions of
 about three hours each, so the run was stopped at 3 h 03 min without a
 verdict. The table gives
@@ -52,7 +53,7 @@ as at commit 56b4121).
 | line clock insertion, skew | 400 ps, 60 ps | 225.2 ps, skew 14.1 ps, flat at SS in both mux positions | `make check-clocks` |
 | SLVT share | 25% of cells a level | 13.8% partition, 21.0% top (routed, clock network included); 129 SLVT flip-flops in the partition and 9 at the top (missed, listed) | `make check-slvt` |
 | scan chains | full scan, every chain shifts | every flip-flop on a chain; 4 partition chains, 16 top chains: all shift a pattern through | `make check-scan-port check-scan-top` |
-| static IR drop | 1.0% partition, 2.0% top | partition: 0.70% on the worst rail, sign-off; top: 1.39% (9.7 mV) on the worst rail, sign-off on the layout of 9974491 (an estimate, at 1.5 mW a macro; the present layout's grid is the same and not yet measured) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top sign-off, third run](runs/top-signoff-3.rst) |
+| static IR drop | 1.0% partition, 2.0% top | partition: 0.70% on the worst rail, sign-off; top: 0.92% on the worst rail (VSS; VDD 0.88%), sign-off IR check (an estimate, at 1.5 mW a macro) | [partition sign-off, fourth run](runs/port-signoff-4.rst), [top sign-off, fifth run](runs/top-signoff-5.rst) |
 | equivalence of the routed netlists | proved | both levels proved equal to their RTL | `make scp_port-equivalence-routed scp_top-equivalence-routed` |
 
 Figures that rest on the SRAM macros' typical-only timing view are
