@@ -107,7 +107,7 @@ in `signoff/pending` with their figures):
 
 - No whole sign-off run has judged the top's clock, constraint and
   exception checks. They read one audit session a mode, which traces each
-  of the top's 9,028 ports by its own path search at about 100 ports a
+  of the top's 9,028 ports by its own path search at about 110 ports a
   minute, about three hours a session (a `tool:` row for each; see
   [top sign-off, fifth run](runs/top-signoff-5.rst)). The slack,
   corner, parasitic and electrical checks pass in that run.
