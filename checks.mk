@@ -327,3 +327,44 @@ check-slvt-flops-bad: $(PORT)/scp_port_final.def $(TOP)/scp_top_final.def
 
 checks: check-flat-timing check-clocks check-slvt
 check-bad-inputs: check-flat-timing-bad check-clocks-bad check-slvt-bad check-slvt-flops-bad
+
+# ---------------------------------------------------------------------------
+# Bounds of the clock domain crossings
+# The partition's constraints in each functional mode and the flat ones of
+# the top, as the timer reads them, bound every crossing by the shorter
+# of its two periods.
+
+CROSSING := $(CHECKS)/crossing
+
+# crossing_write(constraints, written file)
+define crossing_write
+	@mkdir -p $(CROSSING)
+	@REPORT_DB=$(PORT_ORFS_RESULTS)/3_place.odb REPORT_SDC=$(1) REPORT_FILE=$(2) REPORT_LIBS='$(SLOW_LIBS)' \
+	  $(run_router) flow/scripts/write_constraints.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
+endef
+
+check-crossing-bounds: $(PORT)/scp_port_placed.def $(FLAT)/slow/200g/timing.tsv $(FLAT)/slow/100g/timing.tsv
+	$(call crossing_write,$(PORT_SDC),$(CROSSING)/scp_port.sdc)
+	$(call crossing_write,constraints/scp_port/scp_port_200g.sdc,$(CROSSING)/scp_port_200g.sdc)
+	$(call crossing_write,constraints/scp_port/scp_port_100g.sdc,$(CROSSING)/scp_port_100g.sdc)
+	@python3 scripts/check_crossing_bounds.py $(addprefix $(CROSSING)/,scp_port.sdc scp_port_200g.sdc scp_port_100g.sdc) \
+	  $(FLAT)/slow/200g/constraints.sdc $(FLAT)/slow/100g/constraints.sdc
+
+# Bound a copy of the partition's constraints by the capture period alone
+check-crossing-bounds-bad: $(PORT)/scp_port_placed.def
+	@mkdir -p $(CHECKS)/bad/crossing
+	@sed 's/set bound \[expr {min(\[dict get $$periods $$from\], \[dict get $$periods $$to\])}\]/set bound [dict get $$periods $$to]/' \
+	  $(PORT_SDC) > $(CHECKS)/bad/crossing/scp_port.sdc
+	@! cmp -s $(PORT_SDC) $(CHECKS)/bad/crossing/scp_port.sdc || { echo "bad input: the copy did not change"; exit 1; }
+	@echo "bad input: $(CHECKS)/bad/crossing/scp_port.sdc bounds each crossing by its capture period"
+	$(call crossing_write,$(CHECKS)/bad/crossing/scp_port.sdc,$(CHECKS)/bad/crossing/written.sdc)
+	@status=0; python3 scripts/check_crossing_bounds.py $(CHECKS)/bad/crossing/written.sdc > $(CHECKS)/bad/crossing.log || status=$$?; \
+	  grep "^MISS\|^FAIL\|^crossing" $(CHECKS)/bad/crossing.log; \
+	  if [ $$status -ne 0 ] && grep -q "^MISS .*core_clk to line_clk_b bounded by 2352.9 ps" $(CHECKS)/bad/crossing.log; then \
+	    echo "bad input: check-crossing-bounds failed on the capture-period bounds as it should"; \
+	  else echo "bad input: check-crossing-bounds gave exit $$status on the capture-period bounds"; exit 1; fi
+
+.PHONY: check-crossing-bounds check-crossing-bounds-bad
+
+checks: check-crossing-bounds
+check-bad-inputs: check-crossing-bounds-bad

@@ -57,7 +57,7 @@ keys=(model floorplan_check_test port_bench top_bench
     port_flow port_equivalence port_placed_equivalence port_floorplan port_placed_slack port_early
     port_route port_router port_routed_slack port_routed_equivalence port_views port_scan reset
     top_flow top_equivalence top_floorplan top_placed_slack top_early
-    top_route top_router top_routed_slack top_routed_equivalence top_scan flat_timing clocks slvt)
+    top_route top_router top_routed_slack top_routed_equivalence top_scan flat_timing clocks crossing_bounds slvt)
 
 step model "reference model tests" python3 tests/model/test_scp_model.py
 step floorplan_check_test "floorplan check on made-up layouts" python3 tests/floorplan/test_check_floorplan.py
@@ -112,6 +112,7 @@ step top_routed_equivalence "top: routed netlist equal to the RTL" make scp_top-
 step top_scan "top: scan shift through every chain" make check-scan-top
 step flat_timing "both levels: flat timing in every mode at SS and FF" make check-flat-timing
 step clocks "both levels: flat clock insertion and skew" make check-clocks
+step crossing_bounds "both levels: crossings bounded by the shorter period" make check-crossing-bounds
 step slvt "both levels: SLVT share" make check-slvt
 
 echo "ci: waiting for the benches and the early sign-off of the top"

@@ -39,7 +39,7 @@ if {$mode eq "100g"} {
 # core_clk and each port's two line clocks are asynchronous, and every
 # crossing between them is a synchronizer or a Gray-pointer FIFO inside a
 # partition. As in the partition's own constraints, each such path is
-# bounded by one period of its capture clock and gets no hold check. The
+# bounded by the shorter of the two periods and gets no hold check. The
 # top joins these clocks only through the framer ports, whose bounds name
 # the ports and so take priority.
 if {$functional} {
@@ -48,8 +48,9 @@ if {$functional} {
         foreach from [dict keys $periods] {
             foreach to [dict keys $periods] {
                 if {$from eq $to} continue
-                # Bound the crossing from $from to $to by the capture period.
-                set_max_delay -ignore_clock_latency [dict get $periods $to] -from [get_clocks $from] -to [get_clocks $to]
+                set bound [expr {min([dict get $periods $from], [dict get $periods $to])}]
+                # Bound the crossing from $from to $to by the shorter period.
+                set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
                 # Skip hold on the crossing from $from to $to.
                 set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
             }

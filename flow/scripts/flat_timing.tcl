@@ -161,6 +161,9 @@ report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -dig
 report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 >> $out/worst_setup.txt
 report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -format end -digits 1 >> $out/worst_hold.txt
 
+# Write the constraints back as the timer read them
+write_sdc -no_timestamp $out/constraints.sdc
+
 # Stop here in shift, where no functional clock runs
 if {[input_stamps] ne $stamps} {
     puts "flat_timing: FAIL, a netlist or SPEF changed while it was timed"
