@@ -278,6 +278,9 @@ check-flat-timing-bad: $(TOP)/scp_top_final.def $(TOP)/reports/routed.txt $(PORT
 	  if [ $$status -ne 0 ] && [ $$judged -ne 0 ] && grep -q "missing input .*missing.spef" $(CHECKS)/bad/flat/slow/shift/session.log; then \
 	    echo "bad input: check-flat-timing failed on the missing SPEF as it should"; \
 	  else echo "bad input: check-flat-timing gave exit $$status and $$judged without the partition's SPEF"; exit 1; fi
+	@if python3 scripts/listed_misses.py $(CHECKS)/bad/flat/timing.txt; then \
+	  echo "bad input: CI would pass the missing SPEF as a listed miss"; exit 1; \
+	else echo "bad input: CI fails the missing SPEF, a fault that is never listed, as it should"; fi
 
 # Judge the same sessions against a core_clk skew limit of 20 ps
 check-clocks-bad: $(addsuffix /timing.tsv,$(filter-out %/shift,$(FLAT_RUNS)))
@@ -313,6 +316,9 @@ define slvt_bad
 	  if [ $$status -ne 0 ] && grep -Eq '$(4)' $(CHECKS)/bad/$(1)/slvt.txt; then \
 	    echo "bad input: check-slvt failed on the copy with $(3) as it should"; \
 	  else echo "bad input: check-slvt gave exit $$status on the copy with $(3)"; exit 1; fi
+	@if python3 scripts/listed_misses.py $(CHECKS)/bad/$(1)/slvt.txt; then \
+	  echo "bad input: CI would pass the copy with $(3) as a listed miss"; exit 1; \
+	else echo "bad input: CI fails the copy with $(3), which signoff/pending does not list, as it should"; fi
 endef
 
 # Turn every LVT and RVT cell of a copy of the partition's netlist into SLVT

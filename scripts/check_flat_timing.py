@@ -3,12 +3,19 @@
 
 import argparse
 import os
+import re
 import sys
 
 from flat_sessions import input_faults, stamp
 
 COLUMNS = ["mode", "corner", "group", "check", "wns_ps", "tns_ps", "failing"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
+
+
+def miss_key(row, corner):
+    """Name of one miss, as signoff/pending lists it."""
+    group = re.sub(r"[^A-Za-z0-9]+", "_", row["group"]).strip("_")
+    return f"flat_timing_{row['mode']}_{corner.lower()}_{group}_{row['check']}"
 
 
 def read_run(folder):
@@ -57,7 +64,8 @@ def main():
     arguments = parser.parse_args()
 
     lines = []
-    failed = 0
+    faults = 0
+    misses = 0
 
     def note(text):
         print(text)
@@ -68,37 +76,40 @@ def main():
         note(f"input {path}, {stamp(path)}")
         if stamp(path) == "missing":
             note(f"FAIL  missing input {path}")
-            failed += 1
+            faults += 1
     note(f"{'mode':6} {'corner':6} {'group':16} {'check':6} {'WNS':>9} {'TNS':>12} {'failing':>8}")
     for folder in arguments.runs:
         rows, error = read_run(folder)
         if error:
             note(f"FAIL  {error}")
-            failed += 1
+            faults += 1
             continue
         timed = [row for row in rows if row["wns_ps"] != "-"]
         if not timed:
             note(f"FAIL  no path group with paths in {folder}")
-            failed += 1
+            faults += 1
             continue
         for row in timed:
             corner = CORNER_NAMES.get(row["corner"], row["corner"])
             verdict = "ok" if row["wns_ps"] >= 0 else "MISS"
-            failed += verdict == "MISS"
             note(f"{row['mode']:6} {corner:6} {row['group']:16} {row['check']:6} {row['wns_ps']:9.1f} "
                  f"{row['tns_ps']:12.1f} {row['failing']:8d}  {verdict}")
+            if verdict == "MISS":
+                misses += 1
+                note(f"miss {miss_key(row, corner)} {row['wns_ps']:.1f}")
         renamed = read_renamed(folder)
         if renamed is None:
             note(f"FAIL  no annotation summary in {folder}")
-            failed += 1
+            faults += 1
         elif renamed:
             note(f"note  {folder}: {renamed} nets renamed by the netlist writer are timed with pin loads only")
 
     for fault in input_faults(arguments.runs):
         note(f"FAIL  {fault}")
-        failed += 1
+        faults += 1
 
-    note(f"flat timing: {'FAIL' if failed else 'PASS'}, {failed} misses or faults")
+    failed = misses + faults
+    note(f"flat timing: {'FAIL' if failed else 'PASS'}, {misses} misses, {faults} faults")
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")

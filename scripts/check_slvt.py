@@ -74,7 +74,8 @@ def main():
     arguments = parser.parse_args()
 
     lines = []
-    failed = 0
+    faults = 0
+    misses = 0
 
     def note(text):
         print(text)
@@ -86,36 +87,40 @@ def main():
         level, _, path = item.partition("=")
         if not path:
             note(f"FAIL  {item}: give LEVEL=NETLIST")
-            failed += 1
+            faults += 1
             continue
         try:
             masters = count_cells(path, level)
         except Unparsed as error:
             note(f"FAIL  {level}: {error}")
-            failed += 1
+            faults += 1
             continue
         unknown = sorted(m for m in masters if m not in arguments.macro and not STANDARD_CELL.match(m))
         if unknown:
             note(f"FAIL  {level}: masters that are neither cells nor named macros: {', '.join(unknown[:5])}")
-            failed += 1
+            faults += 1
             continue
         cells = sum(n for m, n in masters.items() if m not in arguments.macro)
         macros = sum(n for m, n in masters.items() if m in arguments.macro)
         slvt = sum(n for m, n in masters.items() if m.endswith("_SL"))
         if cells == 0:
             note(f"FAIL  {level}: no standard cells in {path}")
-            failed += 1
+            faults += 1
             continue
         share = 100.0 * slvt / cells
         verdict = "ok" if share <= arguments.limit_pct else "MISS"
-        failed += verdict == "MISS"
         note(f"{level:10} {cells:8d} {slvt:8d} {share:6.1f}% {macros:7d}  {path}  {verdict}")
+        if verdict == "MISS":
+            misses += 1
+            note(f"miss slvt_share_{level} {share:.1f}")
         flops = sum(n for m, n in masters.items() if FLIP_FLOP.match(m))
         if flops:
             note(f"{level:10} MISS {flops} SLVT flip-flops, which must be LVT or RVT")
-            failed += 1
+            misses += 1
+            note(f"miss slvt_flops_{level} {flops}")
 
-    note(f"slvt: {'FAIL' if failed else 'PASS'}, {failed} misses or faults")
+    failed = misses + faults
+    note(f"slvt: {'FAIL' if failed else 'PASS'}, {misses} misses, {faults} faults")
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")

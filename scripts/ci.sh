@@ -1,7 +1,8 @@
 #!/bin/bash
 # Continuous integration steps
 # Every step runs, even after a failure, so that one run shows every miss.
-# A step whose key stands in signoff/pending is a listed miss, not a failure.
+# A failed step is a listed miss only when each miss that it names stands in
+# signoff/pending under its own key, no worse than the row's figure.
 # The bench runs and the early sign-off runs read only sources and saved
 # layouts, so they run beside the layout flow; make itself runs one step
 # at a time, since two makes would race on the stage keys.
@@ -12,9 +13,6 @@ log=build/ci
 rm -f "$log"/*.result
 keys=()
 
-pending_has() {
-    [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
-}
 
 # step(key, description, command...)
 step() {
@@ -26,13 +24,14 @@ step() {
     if "$@" > "$log/$key.log" 2>&1; then
         echo "ci: PASS $text ($((SECONDS - start)) s)"
         echo PASS > "$log/$key.result"
-    elif pending_has "$key"; then
-        echo "ci: MISS $text, listed in signoff/pending as $key ($((SECONDS - start)) s)"
-        tail -5 "$log/$key.log" | sed 's/^/    /'
+    elif python3 scripts/listed_misses.py "$log/$key.log" > "$log/$key.listed" 2>&1; then
+        echo "ci: MISS $text, each miss listed in signoff/pending ($((SECONDS - start)) s)"
+        sed 's/^/    /' "$log/$key.listed"
         echo MISS > "$log/$key.result"
     else
         echo "ci: FAIL $text ($((SECONDS - start)) s); last lines of $log/$key.log:"
         tail -20 "$log/$key.log" | sed 's/^/    /'
+        sed 's/^/    /' "$log/$key.listed"
         echo FAIL > "$log/$key.result"
     fi
 }

@@ -151,15 +151,15 @@ make ci                            # the test command
 `make ci` runs the reference model's tests, the sign-off command's lock,
 design, bench and coverage checks at both levels, the flow at full size
 through routing at both levels, equivalence of each netlist to its RTL,
-the floorplan, scan, reset, slack, flat timing, clock and SLVT checks, and
-the early sign-off on each placed layout. It ends with a line of passed and
-failed steps; a step whose key stands in `signoff/pending` is a listed
-miss. The bench runs and the early sign-off runs go beside the layout
-flow, which runs one make step at a time. The last whole CI run, with
-every step in sequence, took 8,292 s against the 30 minutes aimed at,
-most of it in the top's early sign-off and bench; the parallel sequence
-has not yet had a whole run. `.ci/run` installs what these use and runs
-it. A stage reruns when the content of its inputs
+the floorplan, scan, reset, slack, flat timing, clock, crossing bound and
+SLVT checks, and the early sign-off on each placed layout. It ends with a
+line of passed and failed steps. A failed step is a listed miss only when
+the check names each of its misses, each stands in `signoff/pending` under
+its own key (a `*` may stand for a port), no worse than the row's figure,
+and the check reports no fault (`scripts/listed_misses.py`). The bench runs
+and the early sign-off runs go beside the layout flow, which runs one make
+step at a time. The last CI run took 4,607 s against the 30 minutes aimed
+at. `.ci/run` installs what these use and runs it. A stage reruns when the content of its inputs
 changes, not their dates.
 
 ## Layout of the repository
