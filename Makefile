@@ -249,6 +249,46 @@ scp_port-clean:
 -include checks.mk
 
 # ---------------------------------------------------------------------------
+# Hand-off views of both levels
+# The routed databases give the abstracts, the timing models at each corner
+# (one session a corner, as for the partition's own views) and the SPEF;
+# GDS, netlists and constraints are copies.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_TOP_LIBS = $(call corner_libs,$(1)) $(TOP_MEMORY_LIB) $(abspath $(TOP_PORT_VIEWS))/scp_port_$(2).lib
+
+$(HANDOFF)/scp_port/scp_port.gds: $(PORT)/views/scp_port.lef $(PORT)/reports/routed.txt
+	@echo "handoff: scp_port in $(@D)"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(PORT)/scp_port_final.gds $@
+	@cp $(PORT)/scp_port_final.v $(@D)/scp_port.v
+	@cp $(PORT)/reports/routed.spef $(@D)/scp_port.spef
+	@cp $(PORT)/views/scp_port.lef $(foreach corner,$(HANDOFF_CORNERS),$(PORT)/views/scp_port_$(corner).lib) $(@D)
+	@cp $(PORT_SDC) $(PORT_MODE_SDC) $(@D)
+	@ls $(@D)
+
+$(HANDOFF)/scp_top/scp_top.gds: $(TOP)/reports/routed.txt $(addprefix $(PORT)/views/scp_port_,$(addsuffix .lib,$(HANDOFF_CORNERS))) flow/scripts/views.tcl
+	@echo "handoff: scp_top in $(@D)"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@VIEW_DB=$(TOP_ORFS_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) VIEW_DIR=$(@D) VIEW_CORNER=slow VIEW_LEF=1 \
+	  VIEW_LIBS='$(call HANDOFF_TOP_LIBS,SS,slow)' PLATFORM_DIR=$(PLATFORM_DIR) $(run_router) flow/scripts/views.tcl > $(@D)/views_slow.log 2>&1
+	@VIEW_DB=$(TOP_ORFS_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) VIEW_DIR=$(@D) VIEW_CORNER=typical \
+	  VIEW_LIBS='$(call HANDOFF_TOP_LIBS,TT,typical)' PLATFORM_DIR=$(PLATFORM_DIR) $(run_router) flow/scripts/views.tcl > $(@D)/views_typical.log 2>&1
+	@VIEW_DB=$(TOP_ORFS_RESULTS)/6_final.odb VIEW_SDC=$(TOP_SDC) VIEW_DIR=$(@D) VIEW_CORNER=fast \
+	  VIEW_LIBS='$(call HANDOFF_TOP_LIBS,FF,fast)' PLATFORM_DIR=$(PLATFORM_DIR) $(run_router) flow/scripts/views.tcl > $(@D)/views_fast.log 2>&1
+	@grep -h "^views:" $(@D)/views_*.log
+	@rm $(HANDOFF)/views.spef
+	@cp $(TOP)/scp_top_final.v $(@D)/scp_top.v
+	@cp $(TOP)/reports/routed.spef $(@D)/scp_top.spef
+	@cp $(TOP_SDC) $(filter-out %_flat.sdc,$(TOP_MODE_SDC)) $(@D)
+	@cp $(TOP)/scp_top_final.gds $@
+	@ls $(@D)
+
+handoff: $(HANDOFF)/scp_port/scp_port.gds $(HANDOFF)/scp_top/scp_top.gds
+.PHONY: handoff
+
+# ---------------------------------------------------------------------------
 # Continuous integration: benches, the flow to placement at both levels,
 # early sign-off and the project's own checks
 

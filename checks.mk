@@ -335,6 +335,28 @@ checks: check-flat-timing check-clocks check-slvt
 check-bad-inputs: check-flat-timing-bad check-clocks-bad check-slvt-bad check-slvt-flops-bad
 
 # ---------------------------------------------------------------------------
+# Hand-off views of both levels
+
+check-handoff: handoff
+	@python3 scripts/check_handoff.py $(HANDOFF)
+
+# Judge a copy of the hand-off folder without the top's fast timing model
+check-handoff-bad: handoff
+	@rm -rf $(CHECKS)/bad/handoff && mkdir -p $(CHECKS)/bad && cp -r $(HANDOFF) $(CHECKS)/bad/handoff
+	@rm $(CHECKS)/bad/handoff/scp_top/scp_top_fast.lib
+	@echo "bad input: $(CHECKS)/bad/handoff without scp_top_fast.lib"
+	@status=0; python3 scripts/check_handoff.py $(CHECKS)/bad/handoff > $(CHECKS)/bad/handoff.log || status=$$?; \
+	  grep "^FAIL\|^handoff:" $(CHECKS)/bad/handoff.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  scp_top: .*scp_top_fast.lib missing" $(CHECKS)/bad/handoff.log; then \
+	    echo "bad input: check-handoff failed on the missing model as it should"; \
+	  else echo "bad input: check-handoff gave exit $$status without the top's fast model"; exit 1; fi
+
+.PHONY: check-handoff check-handoff-bad
+
+checks: check-handoff
+check-bad-inputs: check-handoff-bad
+
+# ---------------------------------------------------------------------------
 # Bounds of the clock domain crossings
 # The partition's constraints in each functional mode and the flat ones of
 # the top, as the timer reads them, bound every crossing by the shorter

@@ -11,6 +11,10 @@ Hand-off views
 levels: GDS, LEF, Liberty at the slow, typical and fast corners, the
 routed netlist, SPEF and the constraint files of each mode. The partition's
 views are only needed to rebuild the top; the chip sees ``scp_top`` alone.
+The Liberty models are written from the routed database with extracted
+wires, one corner a session, under the constraints that leave the line
+clock muxes live and hold ``test_mode`` low, so they time both rates but
+not scan shift. ``make check-handoff`` confirms that every view is there.
 
 Clocks
 ------

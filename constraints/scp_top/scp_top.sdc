@@ -56,7 +56,11 @@ if {$mode eq "live"} {
 }
 
 # Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the drivers, whose delay the model
+# would otherwise count into every arc.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Derate every path by 5% for OCV
