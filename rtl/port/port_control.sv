@@ -158,8 +158,10 @@ module port_control #(
   end
 
   // Line side state for the drain
+  // The rate_ack synchronizer resets to the opposite of rate_sel, so that no
+  // acknowledgement is seen before the framer's own rate_ack has crossed.
   sync_bit #(
-    .RESET_VALUE (1'b0)
+    .RESET_VALUE (1'b1)
   ) u_rate_ack_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -191,7 +193,9 @@ module port_control #(
 
   // Drain, close both gates, open the new one and wait for the framer
   // A newer rate waits until the framer has acknowledged the one in progress,
-  // because rate_ack is a level and cannot tell an old value from a new one.
+  // and the first rate after a core reset waits until the framer has followed
+  // rate_sel back to 0, because rate_ack is a level and cannot tell an old
+  // value from a new one.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= CLOSED;
@@ -205,7 +209,7 @@ module port_control #(
     end else begin
       case (state)
         CLOSED: begin
-          if (rate_written) begin
+          if (rate_written && (rate_ack_synced == rate_sel)) begin
             state <= CLOSE;
           end
         end
