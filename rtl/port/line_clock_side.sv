@@ -15,6 +15,7 @@ module line_clock_side (
 );
 
   logic       side_rst_n;
+  logic       reset_scan;
   logic       request_synced;
   logic       other_open;
   logic [1:0] settle;
@@ -27,7 +28,7 @@ module line_clock_side (
     .scan_in    (scan_in),
     .rst_n      (side_rst_n),
     .release_n  (),
-    .scan_out   (scan_out)
+    .scan_out   (reset_scan)
   );
 
   sync_bit #(
@@ -50,15 +51,24 @@ module line_clock_side (
   );
 
   // Open only once the other gate is seen closed
-  always_ff @(posedge clk) begin
+  // The enable and its settle stages clear on the reset itself, because a
+  // side whose clock never runs would otherwise keep its power-up enable
+  // and hold the other side and the rate change waiting. They shift through
+  // a multiplexer, because the library has no scan flip-flop with a clear.
+  always_ff @(posedge clk or negedge side_rst_n) begin
     if (!side_rst_n) begin
       enable <= 1'b0;
       settle <= 2'b00;
+    end else if (scan_en) begin
+      enable <= reset_scan;
+      settle <= {settle[0], enable};
     end else begin
       enable <= request_synced & ~other_open;
       settle <= {settle[0], enable};
     end
   end
+
+  assign scan_out = settle[1];
 
   // Report running two gated edges after the gate opens and at once when it closes
   assign running = enable & settle[1];

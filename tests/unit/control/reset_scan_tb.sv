@@ -4,10 +4,10 @@
 
 module reset_scan_tb;
 
-  // Reset synchronizers, crossing FIFO pointers and the framer and
-  // configuration handshakes. The ingress and egress stand-ins pass the
-  // segment through without a flip-flop.
-  localparam int SEGMENT = 55;
+  // Reset synchronizers, line clock mux enables, crossing FIFO pointers and
+  // the framer and configuration handshakes. The ingress and egress
+  // stand-ins pass the segment through without a flip-flop.
+  localparam int SEGMENT = 61;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
