@@ -242,9 +242,12 @@ module ingress_select (
     assign taken = pick_go & (current == 3'(d));
 
     // Compare each count with the few thresholds ahead of the select by current
-    assign ready_now[d] = (runs[d] >= 9'd4) | timer[d][8];
-    assign ready_after_one[d] = (runs[d] >= 9'd5) | timer[d][8];
-    assign ready_after_two[d] = (runs[d] >= 9'd6) | timer[d][8];
+    // The timer only counts where a run is left after the pick, because it
+    // keeps running while the destination's own cell is open and can expire
+    // with nothing more staged.
+    assign ready_now[d] = (runs[d] >= 9'd4) | (timer[d][8] & (runs[d] >= 9'd1));
+    assign ready_after_one[d] = (runs[d] >= 9'd5) | (timer[d][8] & (runs[d] >= 9'd2));
+    assign ready_after_two[d] = (runs[d] >= 9'd6) | (timer[d][8] & (runs[d] >= 9'd3));
 
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
