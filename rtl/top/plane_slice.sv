@@ -51,6 +51,7 @@ module plane_slice #(
 
   logic                rst_n;
   logic                release_n;
+  logic                input_scan;
   logic                head_valid;
   logic [575:0]        head_data;
   logic [9:0]          head_header;
@@ -62,13 +63,13 @@ module plane_slice #(
   logic [1:0]          decoder_load;
   logic [15:0]         drop_count;
 
-  // Reset of the slice, on the reset scan segment
+  // Reset of the slice, on the reset scan segment behind the fabric input's ready
   reset_sync u_reset (
     .clk        (clk),
     .reset_in_n (core_rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in),
+    .scan_in    (input_scan),
     .rst_n      (rst_n),
     .release_n  (release_n),
     .scan_out   (scan_out)
@@ -107,7 +108,10 @@ module plane_slice #(
     .out_valid  (head_valid),
     .out_data   (head_data),
     .out_header (head_header),
-    .out_pop    (head_pop)
+    .out_pop    (head_pop),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (input_scan)
   );
 
   cell_steering #(

@@ -14,7 +14,10 @@ module skid_buffer #(
   output logic              out_valid,
   output logic [WIDTH-1:0]  out_data,
   output logic [HEADER-1:0] out_header,
-  input  logic              out_pop
+  input  logic              out_pop,
+  input  logic              scan_en,
+  input  logic              scan_in,
+  output logic              scan_out
 );
 
   localparam int SLICE = WIDTH / COPIES;
@@ -32,6 +35,8 @@ module skid_buffer #(
   logic              valid_if_idle;
   logic              ready_if_transfer;
   logic              ready_if_idle;
+  logic              ready_next_if_transfer;
+  logic              ready_next_if_idle;
   logic              valid_q;
   logic              ready_q;
   logic              transfer;
@@ -81,18 +86,25 @@ module skid_buffer #(
     end
   end
 
-  // Ready while an entry stays free. It leaves reset one edge ahead of the
-  // rest, with release_n, so that a transfer offered in the first cycle
-  // after reset is taken.
-  always_ff @(posedge clk) begin
+  // Ready while an entry stays free
+  // It clears as soon as the reset asserts, so that the fabric never hands a
+  // cell to a slice in reset, and rises in the cycle where the slice leaves
+  // it. It shifts through a multiplexer, because the library has no scan
+  // flip-flop with a clear. The multiplexer sits in both prepared values to
+  // keep in_valid one gate from the flip-flop.
+  assign ready_next_if_transfer = scan_en ? scan_in : ready_if_transfer;
+  assign ready_next_if_idle = scan_en ? scan_in : ready_if_idle;
+
+  always_ff @(posedge clk or negedge release_n) begin
     if (!release_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= transfer ? ready_if_transfer : ready_if_idle;
+      ready_q <= transfer ? ready_next_if_transfer : ready_next_if_idle;
     end
   end
 
   assign in_ready = ready_q;
+  assign scan_out = ready_q;
   assign out_valid = valid_q;
   assign out_header = entry[header_entry][HEADER-1:0];
 

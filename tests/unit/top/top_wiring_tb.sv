@@ -320,9 +320,10 @@ module tb_top;
       end
     end
 
-    // Scan chains on scan_clk, with core_rst_n held by test_mode. The reset
-    // synchronizers of the planes and the status block follow the two
-    // loopback flip-flops of chain 0 as a segment of ten.
+    // Scan chains on scan_clk, with core_rst_n held by test_mode. The fabric
+    // input ready and reset synchronizer of each plane and the status
+    // block's synchronizer follow the two loopback flip-flops of chain 0 as a
+    // segment of fourteen.
     $display("scan chains and the reset segment");
     core_running = 1'b0;
     test_mode = 1'b1;
@@ -336,9 +337,9 @@ module tb_top;
           fail("scan_out is not scan_in two shifts late");
         end
       end
-      if (segment_in.size() == 12) begin
+      if (segment_in.size() == 16) begin
         if (dut.reset_scan_tail !== segment_in.pop_front()) begin
-          fail("reset segment tail is not scan_in[0] twelve shifts late");
+          fail("reset segment tail is not scan_in[0] sixteen shifts late");
         end
       end
       if ({dut.u_plane0.rst_n, dut.u_plane1.rst_n, dut.u_plane2.rst_n, dut.u_plane3.rst_n, dut.u_status.rst_n} !== 5'b11111) begin
