@@ -5,6 +5,7 @@
   "rtl/lib/clock_select.sv",
   "rtl/lib/clock_or.sv",
   "rtl/lib/reset_sync.sv",
+  "rtl/lib/clocked_reset_sync.sv",
   "rtl/lib/sync_bit.sv",
   "rtl/lib/async_fifo.sv",
   "rtl/port/line_clock_side.sv",

@@ -1,7 +1,8 @@
 // Crossing FIFO
 
 module async_fifo #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit READ_FREE_RUNNING = 1'b1
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -32,6 +33,8 @@ module async_fifo #(
   logic             read_coupled_n;
   logic             read_coupled_release_n;
   logic             coupling_scan;
+  logic             write_clear_n;
+  logic             read_clear_n;
   logic [WIDTH-1:0] storage [8];
   logic [3:0]       write_binary;
   logic [3:0]       write_gray;
@@ -47,28 +50,66 @@ module async_fifo #(
   logic             push;
   logic             pop;
 
-  // Couple each side's reset to the other side's own reset
-  reset_sync u_write_coupling (
-    .clk        (wr_clk),
-    .reset_in_n (rd_rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .scan_in    (scan_in),
-    .rst_n      (write_coupled_n),
-    .release_n  (write_coupled_release_n),
-    .scan_out   (coupling_scan)
-  );
+  // Couple each side's reset to the other side's
+  // The side with the free-running clock takes the other side's own reset on
+  // its own edges, so that its logic acts on it in one cycle. The side whose
+  // clock may stop follows the free-running side's whole reset at once, and
+  // clears its pointers only on that coupling: its own reset stops its
+  // handshake, but the free-running side keeps seeing a valid pointer until
+  // it has stopped too, since a cleared pointer is not a Gray step.
+  if (READ_FREE_RUNNING) begin : g_read_free
+    reset_sync u_write_coupling (
+      .clk        (wr_clk),
+      .reset_in_n (rd_side_rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .scan_in    (scan_in),
+      .rst_n      (write_coupled_n),
+      .release_n  (write_coupled_release_n),
+      .scan_out   (coupling_scan)
+    );
 
-  reset_sync u_read_coupling (
-    .clk        (rd_clk),
-    .reset_in_n (wr_rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .scan_in    (read_gray[3]),
-    .rst_n      (read_coupled_n),
-    .release_n  (read_coupled_release_n),
-    .scan_out   (scan_out)
-  );
+    clocked_reset_sync u_read_coupling (
+      .clk          (rd_clk),
+      .domain_rst_n (rd_rst_n),
+      .reset_in_n   (wr_rst_n),
+      .test_mode    (test_mode),
+      .scan_en      (scan_en),
+      .scan_in      (read_gray[3]),
+      .rst_n        (read_coupled_n),
+      .release_n    (read_coupled_release_n),
+      .scan_out     (scan_out)
+    );
+
+    assign write_clear_n = write_coupled_n;
+    assign read_clear_n = rd_side_rst_n;
+  end else begin : g_write_free
+    clocked_reset_sync u_write_coupling (
+      .clk          (wr_clk),
+      .domain_rst_n (wr_rst_n),
+      .reset_in_n   (rd_rst_n),
+      .test_mode    (test_mode),
+      .scan_en      (scan_en),
+      .scan_in      (scan_in),
+      .rst_n        (write_coupled_n),
+      .release_n    (write_coupled_release_n),
+      .scan_out     (coupling_scan)
+    );
+
+    reset_sync u_read_coupling (
+      .clk        (rd_clk),
+      .reset_in_n (wr_side_rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .scan_in    (read_gray[3]),
+      .rst_n      (read_coupled_n),
+      .release_n  (read_coupled_release_n),
+      .scan_out   (scan_out)
+    );
+
+    assign write_clear_n = wr_side_rst_n;
+    assign read_clear_n = read_coupled_n;
+  end
 
   assign wr_side_rst_n = wr_rst_n & write_coupled_n;
   assign wr_side_release_n = wr_release_n & write_coupled_release_n;
@@ -85,8 +126,8 @@ module async_fifo #(
   // The library has no scan flip-flop with a clear, so the pointers shift
   // through a multiplexer. Their clears come from reset synchronizers, which
   // hold them inactive in test mode.
-  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
-    if (!wr_side_rst_n) begin
+  always_ff @(posedge wr_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
       write_binary <= 4'd0;
       write_gray <= 4'd0;
     end else if (scan_en) begin
@@ -127,8 +168,8 @@ module async_fifo #(
   assign read_binary_next = read_binary + {3'd0, pop};
   assign rd_data = storage[read_binary[2:0]];
 
-  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
-    if (!rd_side_rst_n) begin
+  always_ff @(posedge rd_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
       read_binary <= 4'd0;
       read_gray <= 4'd0;
     end else if (scan_en) begin

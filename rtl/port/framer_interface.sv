@@ -104,7 +104,8 @@ module framer_interface (
   end
 
   async_fifo #(
-    .WIDTH (CHUNK_WIDTH)
+    .WIDTH             (CHUNK_WIDTH),
+    .READ_FREE_RUNNING (1'b1)
   ) u_ingress_fifo (
     .wr_clk            (line_clk),
     .wr_rst_n          (line_reset_n),
@@ -136,7 +137,8 @@ module framer_interface (
   assign ingress_empty = ~in_valid;
 
   async_fifo #(
-    .WIDTH (CHUNK_WIDTH)
+    .WIDTH             (CHUNK_WIDTH),
+    .READ_FREE_RUNNING (1'b0)
   ) u_egress_fifo (
     .wr_clk            (core_clk),
     .wr_rst_n          (core_reset_n),

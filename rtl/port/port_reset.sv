@@ -33,15 +33,18 @@ module port_reset (
   );
 
   // Line reset as the core domain sees it
-  reset_sync u_line_reset_core_sync (
-    .clk        (core_clk),
-    .reset_in_n (line_rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .scan_in    (core_scan),
-    .rst_n      (line_reset_core_n),
-    .release_n  (),
-    .scan_out   (line_core_scan)
+  // It asserts on core_clk edges too, because core_clk runs through a line
+  // reset and every core flip-flop that flushes on it must act in one cycle.
+  clocked_reset_sync u_line_reset_core_sync (
+    .clk          (core_clk),
+    .domain_rst_n (core_reset_n),
+    .reset_in_n   (line_rst_n),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (core_scan),
+    .rst_n        (line_reset_core_n),
+    .release_n    (),
+    .scan_out     (line_core_scan)
   );
 
   // Hold the line domain in reset while no gate of the mux has settled open

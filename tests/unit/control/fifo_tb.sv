@@ -2,7 +2,9 @@
 
 `timescale 1ps / 1fs
 
-module fifo_tb;
+module fifo_tb #(
+  parameter bit READ_FREE_RUNNING = 1'b1
+);
 
   logic        wr_clk = 1'b0;
   logic        rd_clk = 1'b0;
@@ -68,7 +70,8 @@ module fifo_tb;
   );
 
   async_fifo #(
-    .WIDTH (32)
+    .WIDTH             (32),
+    .READ_FREE_RUNNING (READ_FREE_RUNNING)
   ) dut (
     .wr_clk            (wr_clk),
     .wr_rst_n          (wr_rst_n),
@@ -106,13 +109,35 @@ module fifo_tb;
       seed = 1;
     end
     void'($urandom(seed));
-    half_wr = real'($urandom_range(35000, 120000)) / 100.0;
-    half_rd = real'($urandom_range(35000, 120000)) / 100.0;
-    $display("fifo_tb: seed %0d, write half period %0.2f ps, read half period %0.2f ps", seed, half_wr, half_rd);
-    if ($test$plusargs("break")) begin
-      $display("fifo_tb: reset coupling cut");
-      force dut.u_write_coupling.reset_in_n = 1'b1;
-      force dut.u_read_coupling.reset_in_n = 1'b1;
+    // Run the free-running side faster than the other, as core_clk runs
+    // against the line clocks, so that it sees every reset of the other side
+    if (READ_FREE_RUNNING) begin
+      half_wr = real'($urandom_range(50000, 120000)) / 100.0;
+      half_rd = real'($urandom_range(30000, 45000)) / 100.0;
+    end else begin
+      half_wr = real'($urandom_range(30000, 45000)) / 100.0;
+      half_rd = real'($urandom_range(50000, 120000)) / 100.0;
+    end
+    $display("fifo_tb: seed %0d, %s side free-running, write half period %0.2f ps, read half period %0.2f ps",
+             seed, READ_FREE_RUNNING ? "read" : "write", half_wr, half_rd);
+  end
+
+  // Cut the reset coupling
+  if (READ_FREE_RUNNING) begin : g_break_read_free
+    initial begin
+      if ($test$plusargs("break")) begin
+        $display("fifo_tb: reset coupling cut");
+        force dut.g_read_free.u_write_coupling.reset_in_n = 1'b1;
+        force dut.g_read_free.u_read_coupling.reset_in_n = 1'b1;
+      end
+    end
+  end else begin : g_break_write_free
+    initial begin
+      if ($test$plusargs("break")) begin
+        $display("fifo_tb: reset coupling cut");
+        force dut.g_write_free.u_write_coupling.reset_in_n = 1'b1;
+        force dut.g_write_free.u_read_coupling.reset_in_n = 1'b1;
+      end
     end
   end
 
@@ -184,6 +209,15 @@ module fifo_tb;
     end
   end
 
+  // Give the other side its coupled reset: at once, or on the second edge of
+  // a free-running clock
+  task automatic wait_coupling(bit clocked);
+    if (clocked) begin
+      repeat (2) @(posedge (READ_FREE_RUNNING ? rd_clk : wr_clk));
+    end
+    #1;
+  endtask
+
   initial begin
     errors = 0;
     pops = 0;
@@ -211,7 +245,7 @@ module fifo_tb;
       resets++;
       if ($urandom_range(0, 1) == 0) begin
         wr_raw_n = 1'b0;
-        #1;
+        wait_coupling(READ_FREE_RUNNING);
         if (rd_side_rst_n !== 1'b0) begin
           errors++;
           $display("ERROR %0.1f ps: write reset alone did not reach the read side", $realtime);
@@ -220,7 +254,7 @@ module fifo_tb;
         wr_raw_n = 1'b1;
       end else begin
         rd_raw_n = 1'b0;
-        #1;
+        wait_coupling(!READ_FREE_RUNNING);
         if (wr_side_rst_n !== 1'b0) begin
           errors++;
           $display("ERROR %0.1f ps: read reset alone did not reach the write side", $realtime);
