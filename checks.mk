@@ -359,8 +359,8 @@ check-bad-inputs: check-handoff-bad
 # ---------------------------------------------------------------------------
 # Bounds of the clock domain crossings
 # The partition's constraints in each functional mode and the flat ones of
-# the top, as the timer reads them, bound every crossing by the shorter
-# of its two periods.
+# the top, as the timer reads them, bound every crossing by its capture
+# period and the Gray pointers that step on core_clk by the core period.
 
 CROSSING := $(CHECKS)/crossing
 
@@ -378,19 +378,18 @@ check-crossing-bounds: $(PORT)/scp_port_placed.def $(FLAT)/slow/200g/timing.tsv 
 	@python3 scripts/check_crossing_bounds.py $(addprefix $(CROSSING)/,scp_port.sdc scp_port_200g.sdc scp_port_100g.sdc) \
 	  $(FLAT)/slow/200g/constraints.sdc $(FLAT)/slow/100g/constraints.sdc
 
-# Bound a copy of the partition's constraints by the capture period alone
+# Leave the Gray pointer bound out of a copy of the partition's constraints
 check-crossing-bounds-bad: $(PORT)/scp_port_placed.def
 	@mkdir -p $(CHECKS)/bad/crossing
-	@sed 's/set bound \[expr {min(\[dict get $$periods $$from\], \[dict get $$periods $$to\])}\]/set bound [dict get $$periods $$to]/' \
-	  $(PORT_SDC) > $(CHECKS)/bad/crossing/scp_port.sdc
+	@sed '/-from $$core_pointers/d' $(PORT_SDC) > $(CHECKS)/bad/crossing/scp_port.sdc
 	@! cmp -s $(PORT_SDC) $(CHECKS)/bad/crossing/scp_port.sdc || { echo "bad input: the copy did not change"; exit 1; }
-	@echo "bad input: $(CHECKS)/bad/crossing/scp_port.sdc bounds each crossing by its capture period"
+	@echo "bad input: $(CHECKS)/bad/crossing/scp_port.sdc without the Gray pointer bound"
 	$(call crossing_write,$(CHECKS)/bad/crossing/scp_port.sdc,$(CHECKS)/bad/crossing/written.sdc)
 	@status=0; python3 scripts/check_crossing_bounds.py $(CHECKS)/bad/crossing/written.sdc > $(CHECKS)/bad/crossing.log || status=$$?; \
 	  grep "^MISS\|^FAIL\|^crossing" $(CHECKS)/bad/crossing.log; \
-	  if [ $$status -ne 0 ] && grep -q "^MISS .*core_clk to line_clk_b bounded by 2352.9 ps" $(CHECKS)/bad/crossing.log; then \
-	    echo "bad input: check-crossing-bounds failed on the capture-period bounds as it should"; \
-	  else echo "bad input: check-crossing-bounds gave exit $$status on the capture-period bounds"; exit 1; fi
+	  if [ $$status -ne 0 ] && grep -q "^MISS .*no Gray pointer bound from core_clk into line_clk_b" $(CHECKS)/bad/crossing.log; then \
+	    echo "bad input: check-crossing-bounds failed without the Gray pointer bound as it should"; \
+	  else echo "bad input: check-crossing-bounds gave exit $$status without the Gray pointer bound"; exit 1; fi
 
 .PHONY: check-crossing-bounds check-crossing-bounds-bad
 

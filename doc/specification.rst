@@ -154,10 +154,11 @@ Clocks
 The three clock families are asynchronous to each other, and the line
 clocks of different ports never meet. There is no divided clock. Every
 crossing is a two-flip-flop synchronizer or an 8-entry Gray-pointer FIFO,
-and its path is bounded by a maximum delay of the shorter of the two
-periods, so the bits of one Gray pointer step reach the capture flip-flops
-before the pointer can step again (740.7 ps on every crossing with
-``core_clk``).
+and its path is bounded by a maximum delay of one capture period. A Gray
+pointer is bounded by the shorter of its two periods, so the bits of one
+step reach the capture flip-flops before the pointer can step again: the
+egress write pointer and the ingress read pointer, which step on
+``core_clk``, are bounded by 740.7 ps into the line clocks.
 
 The glitch-free mux is two integrated clock-gate cells and an OR. The rate
 register's select is synchronized into ``line_a_clk`` and ``line_b_clk``,

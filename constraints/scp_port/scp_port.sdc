@@ -238,9 +238,8 @@ if {$port_mode eq "live"} {
 # Clock crossings
 # core_clk, the line_a_clk family and the line_b_clk family are
 # asynchronous. Every crossing is a two-flip-flop synchronizer or a
-# Gray-pointer FIFO. Each path is bounded by the shorter of the two
-# periods, so that the bits of one Gray pointer step arrive before the
-# pointer can step again, and gets no hold check.
+# Gray-pointer FIFO, so each path is bounded by one capture period and gets
+# no hold check.
 if {$functional} {
     set family [dict create core_clk core line_a_clk a line_b_clk b]
     foreach clock $line_clocks {
@@ -255,11 +254,22 @@ if {$functional} {
         foreach to [dict keys $family] {
             if {[dict get $family $from] eq [dict get $family $to]} continue
             if {$from in $mux_clocks && $to in $mux_clocks} continue
-            set bound [expr {min([dict get $periods $from], [dict get $periods $to])}]
-            # Bound the crossing from $from to $to by the shorter period.
+            set bound [dict get $periods $to]
+            # Bound the crossing from $from to $to by the capture period.
             set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
             # Skip hold on the crossing from $from to $to.
             set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
         }
+    }
+
+    # The egress write pointer and the ingress read pointer step on every
+    # core_clk edge. Bound their paths into the line clocks by the core
+    # period, so that the bits of one step reach the synchronizer before the
+    # pointer can step again.
+    set core_pointers [get_cells {u_framer_interface.u_egress_fifo.write_gray* u_framer_interface.u_ingress_fifo.read_gray*}]
+    foreach to [dict keys $family] {
+        if {[dict get $family $to] eq "core"} continue
+        # Bound the core_clk Gray pointers into $to by the core period.
+        set_max_delay -ignore_clock_latency $core_period -from $core_pointers -to [get_clocks $to]
     }
 }

@@ -39,7 +39,8 @@ if {$mode eq "100g"} {
 # core_clk and each port's two line clocks are asynchronous, and every
 # crossing between them is a synchronizer or a Gray-pointer FIFO inside a
 # partition. As in the partition's own constraints, each such path is
-# bounded by the shorter of the two periods and gets no hold check. The
+# bounded by one period of its capture clock, the Gray pointers that step
+# on core_clk by the core period, and gets no hold check. The
 # top joins these clocks only through the framer ports, whose bounds name
 # the ports and so take priority.
 if {$functional} {
@@ -48,12 +49,14 @@ if {$functional} {
         foreach from [dict keys $periods] {
             foreach to [dict keys $periods] {
                 if {$from eq $to} continue
-                set bound [expr {min([dict get $periods $from], [dict get $periods $to])}]
-                # Bound the crossing from $from to $to by the shorter period.
-                set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
+                # Bound the crossing from $from to $to by the capture period.
+                set_max_delay -ignore_clock_latency [dict get $periods $to] -from [get_clocks $from] -to [get_clocks $to]
                 # Skip hold on the crossing from $from to $to.
                 set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
             }
         }
+        set core_pointers [get_cells [list u_port$p/u_framer_interface.u_egress_fifo.write_gray* u_port$p/u_framer_interface.u_ingress_fifo.read_gray*]]
+        # Bound the core_clk Gray pointers of port $p by the core period.
+        set_max_delay -ignore_clock_latency $core_period -from $core_pointers -to [get_clocks [list line_a_clk_$p line_b_clk_$p]]
     }
 }
