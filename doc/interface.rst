@@ -64,8 +64,8 @@ run are 0. A data cell holds one to four runs and at most 64 bytes.
 
 A configuration cell carries one register write for port ``dst``: the
 register address in payload byte 0 (bits 5:0) and the data in payload bytes
-2 and 3 (bits 8:0 of the little-endian 16-bit value). Its ``runs`` and
-``src`` fields are not read.
+2 and 3 (bits 8:0 of the little-endian 16-bit value). Apart from ``type``
+and ``dst``, every other bit of a configuration cell is ignored.
 
 Top level ports
 ---------------
@@ -319,7 +319,8 @@ are read through ``stat_addr`` and ``stat_data``.
      - writes are taken and have no effect
 
 A map entry that is written while its tributary has no chunk staged takes
-effect in the next cycle. A map entry that is written while its tributary
+effect at the second core edge after the write is taken, and chunks of that
+tributary wait until then. A map entry that is written while its tributary
 has chunks staged is held: the port stops taking new chunks of that
 tributary, the staged ones leave under the old entry, and the new entry takes
 effect in the cycle after the last of them has been read from staging.
@@ -396,10 +397,12 @@ Egress
 Plane slice k registers each cell from ``fab<k>_in``. A configuration cell
 goes to the configuration decoder, which writes the register of port
 ``dst`` through that port's ``cfg`` interface. A data cell goes into the
-three-cell queue of port ``dst``. Cells of a reserved type, and cells whose
-``dst`` is not 2k or 2k+1, are discarded and counted. The input register
-waits while the queue of the addressed port is full or while the decoder
-holds an earlier write for that port, so ``fab<k>_in_ready`` falls.
+three-cell queue of port ``dst``. The input register holds two cells and
+passes them on in arrival order. A data cell at its head waits only for room
+in its queue, and only a configuration cell waits while the decoder holds an
+earlier write for its port. A cell of a reserved type, or whose ``dst`` is
+not 2k or 2k+1, is discarded and counted when it reaches the head.
+``fab<k>_in_ready`` falls while both places are taken.
 
 The partition takes the cell on ``cell_in``, cuts out its runs and writes
 each run into a 16-byte slot of its egress tributary. A tributary owns eight
@@ -414,20 +417,23 @@ The chunk joiner sends each tributary's bytes on ``fr_out`` in the order in
 which the runs arrived, packed into chunks of 32 bytes regardless of run
 boundaries. A tributary may send a chunk shorter than 32 bytes only when it
 holds fewer than 32 bytes and either all eight of its slots are in use or
-its oldest byte has waited 64 core cycles. Such a chunk carries every byte
-that the tributary holds at that moment. Chunks of different tributaries
+64 core cycles have passed since its last chunk, or since its first byte was
+written if it held nothing. Such a chunk carries every byte that the
+tributary holds at that moment. Chunks of different tributaries
 interleave in any order; the joiner serves tributaries that hold 32 bytes
 in round robin, ahead of shorter chunks. The joiner can send one chunk a
-core cycle, the same tributary in consecutive cycles included.
+core cycle, the same tributary in consecutive cycles included. No latency
+from ``fab<k>_in`` to ``fr<p>_out`` is promised.
 
 Throughput
 ~~~~~~~~~~
 
-A port carries at least 211 Gb/s sustained each way at 200G with chunks
-of 32 bytes, or with any mix in which a tributary's chunks average at least
-31 bytes. The capacity is one cell every two core cycles (345.6 Gb/s) on
-``cell_out`` and ``cell_in``, and one chunk a line cycle (217.6 Gb/s at
-850 MHz) on ``fr_in`` and ``fr_out``.
+A port carries one chunk a line cycle each way, sustained. With chunks of
+32 bytes that is 217.6 Gb/s at 200G and 108.8 Gb/s at 100G, where a
+partition built with ``LANES`` of 1 carries the same. At 200G a port
+therefore carries the 211 Gb/s needed with any mix in which a tributary's
+chunks average at least 31.03 bytes. The cell streams carry one cell every
+two core cycles (345.6 Gb/s) on ``cell_out`` and ``cell_in``.
 
 Clocks and resets
 -----------------
@@ -541,13 +547,16 @@ Conflicts
      - Held as described under Registers; new chunks of that tributary wait.
    * - Map write while the tributary is in the open cell but has nothing
        more staged
-     - Takes effect at once; chunks already read keep their old destination.
+     - Takes effect as under Registers, and chunks already read keep their
+       old destination.
    * - Rate write during traffic
      - The port drains and changes clock as described under Rate change.
    * - Rate write during a rate change
-     - The latest value wins once the change in progress ends, which is when
-       ``rate_ack`` equals the new ``rate_sel``. ``rate_sel`` never shows a
-       value that was overwritten before its change began.
+     - A change takes the value of ``rate`` when both gates have closed
+       (step 3). A write before then replaces the value in progress. A write
+       back to the rate in use still drains the port and reopens it on the
+       same clock, and ``rate_sel`` does not change. A later write starts a
+       further change once ``rate_ack`` equals the new ``rate_sel``.
    * - Configuration write while the core domain is in reset
      - Not taken: ``cfg_ready`` is low.
    * - Both ports of a plane have a cell for the fabric
