@@ -369,21 +369,30 @@ falls for the whole port.
 Each chunk is cut into one or two runs: a chunk of c bytes gives a run of
 min(c, 16) bytes and, if c is above 16, a second run of c - 16 bytes.
 Chunks of tributaries mapped to the same destination port are packed into
-one data cell. A port has one open cell at a time. A cell for destination d
-opens when at least 64 bytes or at least four runs are staged for d, or when
-chunks for d have been staged for 256 core cycles since d last had nothing
-staged or last opened a cell. Where several destinations are ready, the
-next one after the last served destination, in ascending order, wins; after
-a core reset the search starts at destination 0.
+one data cell. A port has one open cell at a time. The next destination is
+chosen in the cycle in which the open cell closes, or in any cycle while no
+cell is open. Destination d is ready when at least 64 bytes or at least four
+runs are staged for d, or when chunks for d have been staged for 256 core
+cycles since d last had nothing staged or was last chosen. The destinations
+other than the last served one are judged on their staged counts of the
+cycle before. Where several destinations are ready, the next one after the
+last served destination, in ascending order, wins; after a core reset the
+search starts at destination 0. While ``cell_out`` is stalled, the first
+staging read of the new cell can come long after its choice, and a
+destination that becomes ready meanwhile waits for the next choice.
 
 While a cell is open, one chunk a cycle is read from staging. The next chunk
 comes from the tributary mapped to d that follows the last tributary read
 for d, in ascending order (round robin over the tributaries of d, with a
 pointer for each destination that starts at tributary 31 after a core
 reset); within a tributary, chunks leave in arrival order. A chunk is added
-only if its runs fit, so a cell never holds more than four runs. The cell closes when it holds four
-runs, when the next chunk's runs would not fit, or when no chunk for d
-remains staged. No chunk is split across cells.
+only if its runs fit, so a cell never holds more than four runs. The cell
+closes when it holds four runs, when the next chunk's runs would not fit, or
+when no chunk for d remains staged. The next chunk is the one that the round
+robin gives in the cycle in which the next pick can be made, which a stalled
+``cell_out`` delays. A chunk staged meanwhile that comes earlier in the
+round robin can therefore be the one that does not fit. No chunk is split
+across cells.
 
 The cell leaves on ``cell_out`` as two beats. The plane slice sets ``src``
 to the port number and passes the cell to ``fab<k>_out``, alternating
@@ -454,9 +463,13 @@ the mux has selected that rate's clock and ``rate_ack`` equals
 ``rate_sel``. Only an open port asserts ``fr_in_ready``. ``fr_out_valid``
 is asserted by an open port, and during a rate change until the egress
 crossing FIFO and the ``fr_out`` register are empty. ``rate_sel`` is 0 from a
-core reset until the first rate write has taken effect. A port takes data cells on ``cell_in`` into its egress
-memory once it has opened after a core reset, through rate changes too, and
-discards them before that and while its line side is in reset.
+core reset until the first rate write has taken effect. After a core reset
+no rate is in use, so the first rate write, 0 included, opens the port. The
+port acts on that write only once ``rate_ack`` has followed ``rate_sel`` to
+0, and opens once ``rate_ack`` equals the written rate. A port takes data
+cells on ``cell_in`` into its egress memory once it has opened after a core
+reset, through rate changes too, and discards them before that and while its
+line side is in reset.
 
 Rate change
 ~~~~~~~~~~~
@@ -464,9 +477,11 @@ Rate change
 A ``rate`` write that differs from the rate in use closes the port and
 drains it:
 
-1. ``fr_in_ready`` falls, and the chunk joiner stops sending chunks to the
-   egress crossing FIFO. Cells keep arriving on ``cell_in`` into the
-   egress memory, and staged chunks keep leaving as cells.
+1. ``fr_in_ready`` falls within two core cycles and four line cycles after
+   the write is taken, or four core cycles and four line cycles after
+   ``fr_in_ready`` rose, whichever is later. The chunk joiner stops sending
+   chunks to the egress crossing FIFO. Cells keep arriving on ``cell_in``
+   into the egress memory, and staged chunks keep leaving as cells.
 2. The ingress crossing FIFO empties into staging, and the egress crossing
    FIFO and the ``fr_out`` register empty to the framer (as
    ``fr_out_ready`` allows).
