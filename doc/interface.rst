@@ -499,7 +499,10 @@ Resets
 ``core_rst_n`` and each ``line_rst_n_<p>`` are asserted asynchronously and
 may be asserted alone. Every clock domain that uses a reset synchronizes
 it; it enters reset at once, even with its clock stopped, and leaves reset
-two edges of its own clock after the reset input rises.
+two edges of its own clock after the reset input rises. The core side of
+port p is the exception for ``line_rst_n_<p>``, which it sees only on
+``core_clk`` edges. It enters the line reset on the second or third
+``core_clk`` edge after ``line_rst_n_<p>`` falls.
 
 .. list-table:: What a reset does
    :header-rows: 1
@@ -519,21 +522,25 @@ two edges of its own clock after the reset input rises.
        or ``cell_in`` completes first. The map, the rate and the mux
        position are kept. While the reset lasts, data cells for port p are
        taken on ``cell_in`` and discarded (counted in ``stat_cell_drops``),
-       so the other port of the plane keeps its rate. Other ports are not
-       affected.
+       so the other port of the plane keeps its rate. The round-robin
+       pointers of the destination choice, the tributary picks and the chunk
+       joiner keep their values. Other ports are not affected.
 
 While any domain behind a port is in reset, ``fr_in_ready`` and
 ``fr_out_valid`` are low. While the core domain is in reset,
-``cell_in_ready``, ``cfg_ready`` and ``cell_out_valid`` are low, and during a
-line reset alone ``cell_out_valid`` is low unless a started cell
-completes. A
-domain leaves reset on the second edge of its clock after its reset input
-rises, and its handshake outputs (``fr_in_ready``, ``cell_in_ready``,
-``cfg_ready`` and ``fab<k>_in_ready``) rise on the next edge, so no transfer
-reaches logic that is still in reset. A transfer offered in the first cycle
-after a reset ends is held by its valid/ready handshake and taken on that
-edge, as in any other cycle. The line side of a port is held in reset until its mux has opened and
-two ``line_clk`` edges have passed.
+``cell_in_ready``, ``cfg_ready`` and ``cell_out_valid`` are low, and during
+a line reset alone ``cell_out_valid`` is low unless a started cell
+completes. ``fab<k>_in_ready`` falls as soon as ``core_rst_n`` falls, and
+``fab<k>_out_valid`` falls on the first ``core_clk`` edge after it. After
+power-up or a scan shift, the cell offered on ``fab<k>_out`` until that edge
+is arbitrary, and the fabric must not take it. A domain leaves reset on the
+second edge of its clock after its reset input rises, and its handshake
+outputs (``fr_in_ready``, ``cell_in_ready``, ``cfg_ready`` and
+``fab<k>_in_ready``) rise on the next edge, so no transfer reaches logic
+that is still in reset. A transfer offered in the first cycle after a reset
+ends is held by its valid/ready handshake and taken on that edge, as in any
+other cycle. The line side of a port is held in reset until its mux has
+opened and two ``line_clk`` edges have passed.
 
 After ``core_rst_n`` rises, every port discards the data cells that reach
 it (counted in ``stat_cell_drops``) until it first opens, so data cells for
