@@ -319,8 +319,9 @@ are read through ``stat_addr`` and ``stat_data``.
      - writes are taken and have no effect
 
 A map entry that is written while its tributary has no chunk staged takes
-effect at the second core edge after the write is taken, and chunks of that
-tributary wait until then. A map entry that is written while its tributary
+effect at the second core edge after the write is taken. A chunk of that
+tributary that reaches the staging write before then waits there, and holds
+back the port's chunks behind it. A map entry that is written while its tributary
 has chunks staged is held: the port stops taking new chunks of that
 tributary, the staged ones leave under the old entry, and the new entry takes
 effect in the cycle after the last of them has been read from staging.
@@ -502,7 +503,8 @@ it; it enters reset at once, even with its clock stopped, and leaves reset
 two edges of its own clock after the reset input rises. The core side of
 port p is the exception for ``line_rst_n_<p>``, which it sees only on
 ``core_clk`` edges. It enters the line reset on the second or third
-``core_clk`` edge after ``line_rst_n_<p>`` falls.
+``core_clk`` edge after ``line_rst_n_<p>`` falls, so ``line_rst_n_<p>`` must
+stay low for at least two ``core_clk`` periods.
 
 .. list-table:: What a reset does
    :header-rows: 1

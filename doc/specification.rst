@@ -194,15 +194,28 @@ behind the wrapper ``reset_sync``: it asserts asynchronously, so a domain
 enters reset even with its clock stopped, and releases after two edges. Its
 reset input is held inactive by ``test_mode``, and it is scanned through a
 multiplexer. Other flip-flops reset synchronously from it, except the
-crossing FIFO pointers and the port handshake flip-flops, which clear
-asynchronously (see Scan). The mux enables reset closed, and the
-``line_clk`` domain releases two ``line_clk`` edges after the mux has
-opened (review item R6).
+crossing FIFO pointers, the gate enables of the line clock mux and the port
+handshake flip-flops, which clear asynchronously (see Scan). The mux
+enables close on their side's reset even with that side's clock stopped,
+and the ``line_clk`` domain releases two ``line_clk`` edges after the mux
+has opened (review item R6).
+
+Where a reset reaches a domain whose clock always runs, and every
+flip-flop there must act on it in the same cycle, it passes through the
+wrapper ``clocked_reset_sync`` instead: two ``DFFASRHQNx1`` cells with
+clear and preset tied off, which sample the reset as data, so it asserts
+and releases on that clock's edges. The core side of a port takes its
+line reset so, on the second or third ``core_clk`` edge after
+``line_rst_n_<p>`` falls.
 
 The two sides of a crossing FIFO reset together. Each side's reset is its
 own OR the other side's, carried by a synchronizer, and each side releases
-only after it has seen the other side released (R5). What a reset of each
-domain alone does is given in the Interface document.
+only after it has seen the other side released (R5). The core side, whose
+clock runs, takes the line side's reset through ``clocked_reset_sync``. The
+line side enters reset at once but clears its pointers only once it sees
+the core side in reset, so the core side never compares against a cleared
+pointer, which is not a Gray step. What a reset of each domain alone does
+is given in the Interface document.
 
 Scan
 ~~~~
@@ -216,7 +229,7 @@ the scan input, and the RTL joins these flip-flops into a scan segment of
 its own. Their clears and presets all come from reset synchronizer outputs,
 which ``test_mode`` holds inactive.
 
-In a partition the segment starts at ``scan_in[0]`` and holds 58
+In a partition the segment starts at ``scan_in[0]`` and holds 64
 flip-flops in the order of the table. The stitcher continues chain 0 from
 its last stage, ``u_port_reset.u_line_reset_sync.u_second``, so the chain
 never ends on a synchronizer's first stage. Inside a reset synchronizer the
@@ -228,8 +241,9 @@ first stage always shifts straight into the second.
    * - group
      - flip-flops
      - functional clock
-   * - line clock mux reset synchronizers
-     - 4
+   * - line clock mux: each side's reset synchronizer, gate enable and
+       two settle stages
+     - 10
      - ``line_a_clk``, ``line_b_clk``
    * - ingress crossing FIFO: reset coupling, write pointer, read pointer
        (binary and Gray), reset coupling
