@@ -70,14 +70,15 @@ reason = "the raw resets reach only reset synchronizers, which assert at once an
 
 [[crossing]]
 scheme = "reset"
-from = ["u_port_reset.u_line_reset_sync.u_second", "u_port_reset.u_core_reset_sync.u_second"]
+from = ["u_port_reset.u_line_reset_sync.u_second", "u_port_reset.u_core_reset_sync.u_second", "u_framer_interface.u_egress_fifo.g_write_free.u_write_coupling.u_second", "u_framer_interface.u_ingress_fifo.g_read_free.u_read_coupling.u_second"]
 modes = ["200g", "100g"]
-reason = "each side's reset reaches the other side of a crossing FIFO only through a reset synchronizer of that side, so a reset of either side resets both"
+reason = "each side's reset reaches the other side of a crossing FIFO only through a reset synchronizer of that side, so a reset of either side resets both; the line side takes the core side's coupled reset, so that it clears its pointers only once the core side is in reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rate_ack", "u_framer_interface.line_idle", "u_framer_interface.line_open_seen", "u_framer_interface.u_egress_fifo.read_gray", "u_framer_interface.u_egress_fifo.write_gray", "u_framer_interface.u_ingress_fifo.read_gray", "u_framer_interface.u_ingress_fifo.write_gray", "u_line_clock_mux.u_side_a.enable", "u_line_clock_mux.u_side_b.enable", "u_port_control.line_open", "u_port_control.select_a", "u_port_control.select_b"]
-reason = "Gray-coded FIFO pointers, the framer's rate acknowledge, the mux select and gate states, and the port's open and idle levels each cross through a two-flip-flop synchronizer"
+gated_by = ["u_framer_interface.u_egress_fifo.g_write_free.u_write_coupling.u_second", "u_framer_interface.u_ingress_fifo.g_read_free.u_read_coupling.u_second"]
+reason = "Gray-coded FIFO pointers, the framer's rate acknowledge, the mux select and gate states, and the port's open and idle levels each cross through a two-flip-flop synchronizer; the core side's pointer synchronizers clear on the core clock from the line side's reset, which the core side takes through a clocked reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
