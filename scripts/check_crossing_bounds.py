@@ -45,6 +45,8 @@ def main():
             elif GENERATED.match(line):
                 name, master = GENERATED.match(line).groups()
                 periods[name] = periods.get(master)
+            elif " -through " in line:
+                continue
             elif BOUND.match(line):
                 launch, capture, value = BOUND.match(line).groups()
                 launch_clocks = names(launch, "clocks")
