@@ -1,6 +1,12 @@
 include = "signoff/scp_port.limits.toml"
 design = "designs/scp_port.json"
 
+# The audit sessions behind the clock, constraint and exception checks
+# trace each of the partition's 2,253 ports twice; with the machine shared
+# the 200g session ran past the 60 minutes of the default, so a session
+# gets six times the command's base time-out.
+patience = 6
+
 [files]
 synth = "build/scp_port/synth/scp_port.v"
 def = "build/scp_port/scp_port_final.def"
