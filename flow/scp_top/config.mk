@@ -96,9 +96,9 @@ export ECO_TRIM_SETUP = 10
 export ECO_TRIM_HOLD = 10
 # The fabric inputs are then timed in two extractions, the flow's own and
 # one with the kit's rules alone, which read the wide clock trunk at
-# minimum width as sign-off does, and mended in three rounds by threshold
+# minimum width as sign-off does, and mended in five rounds by threshold
 # swaps and delay cells, to 3 ps past zero in each.
-export BALANCE_ROUNDS = 3
+export BALANCE_ROUNDS = 5
 export BALANCE_SETUP_MARGIN = 3
 export BALANCE_HOLD_MARGIN = 3
 
