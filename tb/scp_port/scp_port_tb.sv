@@ -481,17 +481,31 @@ module scp_port_tb;
     end
   endfunction
 
+  // A chunk taken while its map entry is still on its way may be staged or
+  // dropped, so it gets a block of its own that the scoreboard may skip
+  bit map_racing = 0;
+  logic [8:0] racing_map [32];
+  int racing_chunks = 0;
+  int runs_matched = 0;
+
   // Ingress scoreboard
   function automatic void ingress_accept(offer_t offer);
     logic [8:0] entry;
     run_t run;
     int parts;
+    int block;
     entry = shadow_map[offer.trib];
+    block = 0;
     chunks_accepted++;
     offer_times.push_back($realtime);
     if (measuring) begin
       accepted_window_bytes += offer.count;
       accepted_window_chunks++;
+    end
+    if (map_racing && !entry[8] && racing_map[offer.trib][8] && offer.count >= 1 && offer.count <= 32) begin
+      entry = racing_map[offer.trib];
+      block = new_block(0.0, 0);
+      racing_chunks++;
     end
     if (offer.count == 0 || offer.count > 32 || !entry[8]) begin
       expected_chunk_drops++;
@@ -504,7 +518,7 @@ module scp_port_tb;
       run.fill = part == 1 ? offer.count - 16 : (offer.count > 16 ? 16 : offer.count);
       run.data = keep_bytes(offer.data[128*part +: 128], run.fill);
       run.first_of_two = parts == 2 && part == 0;
-      run.block = 0;
+      run.block = block;
       if (corrupt == 2 && chunks_accepted == 10) begin
         run.data[0] = ~run.data[0];
       end
@@ -531,6 +545,7 @@ module scp_port_tb;
           fail($sformatf("run of tributary %0d from before a reset left after it", trib));
         end
         void'(ingress_expect[trib].pop_front());
+        runs_matched++;
         return head.first_of_two;
       end
       if (head.block != 0) begin
@@ -861,6 +876,7 @@ module scp_port_tb;
   bit framer_sel = 0;
   logic [1:0] rate_seen = 2'b00;
   int switch_wait = 0;
+  int framer_move_cycles = 4;
   bit fr_in_busy = 0;
   int offer_idle = 0;
   int fr_in_idle_percent = 0;
@@ -931,7 +947,7 @@ module scp_port_tb;
       switch_wait--;
     end else if ((rate_seen[1] === 1'b1 && !framer_sel) || (rate_seen[1] === 1'b0 && framer_sel)) begin
       framer_sel = rate_seen[1];
-      switch_wait = 4;
+      switch_wait = framer_move_cycles;
       $display("%0.3f ns: framer moves to line_%s_clk", $realtime, framer_sel ? "a" : "b");
     end
   endfunction
@@ -999,6 +1015,25 @@ module scp_port_tb;
         fail($sformatf("rate_sel moved to %0d, which was not written", rate_sel));
       end
       $display("%0.3f ns: rate_sel is %0d", $realtime, rate_sel);
+    end
+  end
+
+  // After a core reset the framer's rate_ack is stale until it has followed
+  // rate_sel back to 0, and the port must not open on it
+  bit ack_stale = 0;
+
+  always @(negedge core_rst_n) begin
+    ack_stale = rate_ack !== 1'b0;
+  end
+
+  always @(negedge rate_ack) begin
+    ack_stale = 0;
+  end
+
+  always @(posedge fr_in_ready) begin
+    if (judge && ack_stale) begin
+      fail($sformatf("fr_in_ready rose with rate_sel %b while rate_ack still held %b from before the core reset",
+                     rate_sel, rate_ack));
     end
   end
 
@@ -2174,6 +2209,176 @@ module scp_port_tb;
     final_checks();
   endtask
 
+  // A rate written soon after a core reset, while the framer still moves
+  // back to line_b_clk, must wait for its acknowledgement of 0
+  task automatic test_reset_rate();
+    int offsets [6];
+    int tribs [8];
+    longint accepted_before;
+    int matched_before;
+    int accepted;
+    int staged;
+    int dropped;
+    realtime limit;
+    write_t write;
+    offsets = '{0, 4, 12, 25, 45, 80};
+    tribs = '{0, 1, 2, 3, 28, 29, 30, 31};
+    boot();
+    map_default();
+    open_port(1);
+    chunk_drops_exact = 0;
+    for (int trib = 0; trib < 32; trib++) begin
+      racing_map[trib] = entry(default_dst(trib), default_etrib(trib));
+    end
+
+    foreach (offsets[index]) begin
+      // Start from an open 200G port whose framer acknowledges 1, off the core edges
+      limit = $realtime + 2000.0;
+      @(framer_edge);
+      while ((rate_ack !== 1'b1 || !port_open_seen) && $realtime < limit) begin
+        @(framer_edge);
+      end
+      if (rate_ack !== 1'b1 || !port_open_seen) begin
+        fail("the port was not open at 200G before the core reset");
+        return;
+      end
+      framer_move_cycles = 16 + random_below(9);
+      $display("%0.3f ns: core reset, rate write %0d core cycles after it, framer moves in %0d line cycles",
+               $realtime, offsets[index], framer_move_cycles);
+      core_reset(10);
+      wait_core(offsets[index]);
+
+      // Write the rate, then the map, and offer chunks at once
+      accepted_before = chunks_accepted;
+      matched_before = runs_matched;
+      racing_chunks = 0;
+      map_racing = 1;
+      write.address = 32;
+      write.data = 1;
+      writes.push_back(write);
+      for (int trib = 0; trib < 32; trib++) begin
+        write.address = trib;
+        write.data = racing_map[trib];
+        writes.push_back(write);
+      end
+      for (int round = 0; round < 3; round++) begin
+        foreach (tribs[position]) begin
+          offers.push_back(make_offer(tribs[position], 32));
+        end
+      end
+      wait_open();
+      drain(2000);
+      map_racing = 0;
+
+      // Count each chunk that was never staged as dropped once
+      for (int trib = 0; trib < 32; trib++) begin
+        while (ingress_expect[trib].size() > 0 && ingress_expect[trib][0].block != 0) begin
+          void'(ingress_expect[trib].pop_front());
+        end
+      end
+      accepted = int'(chunks_accepted - accepted_before);
+      staged = (runs_matched - matched_before) / 2;
+      dropped = accepted - staged;
+      $display("%0.3f ns: %0d chunks taken, %0d staged, %0d dropped, %0d taken before their map entry, stat_chunk_drops %0d",
+               $realtime, accepted, staged, dropped, racing_chunks, stat_chunk_drops);
+      if (stat_chunk_drops !== 16'(dropped)) begin
+        fail($sformatf("stat_chunk_drops is %0d for %0d dropped chunks, with the rate written %0d core cycles after the core reset",
+                       stat_chunk_drops, dropped, offsets[index]));
+      end
+    end
+    framer_move_cycles = 4;
+    final_checks();
+  endtask
+
+  // Put the bench back to its state at time 0 between the tests of one run
+  task automatic restart_bench();
+    ingress_on = 0;
+    egress_on = 0;
+    judge = 0;
+    directed_cells = 0;
+    directed_chunks = 0;
+    rate_written = 0;
+    written_rate = 0;
+    rates_written = 0;
+    inverse_map.delete();
+    egress_mode = DISCARD;
+    line_reset_time = 0;
+    line_release_time = 0;
+    line_reset_block = 0;
+    reset_pulsed = 1;
+    offers.delete();
+    cells_in.delete();
+    writes.delete();
+    expected_cells.delete();
+    offer_times.delete();
+    cell_times.delete();
+    cell_in_times.delete();
+    whole_cells.delete();
+    for (int trib = 0; trib < 32; trib++) begin
+      shadow_map[trib] = '0;
+      ingress_expect[trib].delete();
+      egress_expect[trib].delete();
+      discarded_bytes[trib].delete();
+      dropped_bytes[trib].delete();
+      expected_chunks[trib].delete();
+      ingress_chunks_made[trib] = 0;
+      egress_chunks_made[trib] = 0;
+    end
+    expected_chunk_drops = 0;
+    cell_drops_min = 0;
+    cell_drops_max = 0;
+    chunk_drops_exact = 1;
+    measuring = 0;
+    for (int bin = 0; bin < 5; bin++) begin
+      run_histogram[bin] = 0;
+      fill_histogram[bin] = 0;
+    end
+    cells_out = 0;
+    chunks_accepted = 0;
+    chunks_sent = 0;
+    cells_taken = 0;
+    ingress_count_kind = 0;
+    ingress_tribs.delete();
+    egress_kind = 0;
+    egress_tribs.delete();
+    small_tribs.delete();
+    egress_turn = 0;
+    fr_in_busy = 0;
+    offer_idle = 0;
+    fr_in_idle_percent = 0;
+    fr_out_stall_percent = 0;
+    fr_out_waiting = 0;
+    framer_move_cycles = 4;
+    map_racing = 0;
+    cfg_busy = 0;
+    cell_in_busy = 0;
+    cell_in_beat = 0;
+    cell_in_idle_percent = 0;
+    cell_out_stall_percent = 0;
+    cell_out_hold = 0;
+    cell_in_hold_second = 0;
+    cell_mid = 0;
+    out_waiting = 0;
+    wait_core(2);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "directed": test_directed();
+      "egress_short": test_egress_short();
+      "mix_r1": test_mix_r1();
+      "mix_r3": test_mix_r3();
+      "remap": test_remap();
+      "rate": test_rate();
+      "core_reset": test_core_reset();
+      "line_reset": test_line_reset();
+      "random": test_random();
+      "reset_rate": test_reset_rate();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Run
   initial begin
     real watchdog;
@@ -2211,19 +2416,29 @@ module scp_port_tb;
       end
     join_none
     $display("test %s seed %0d, core_clk %0.4f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload": test_workload();
-      "directed": test_directed();
-      "egress_short": test_egress_short();
-      "mix_r1": test_mix_r1();
-      "mix_r3": test_mix_r3();
-      "remap": test_remap();
-      "rate": test_rate();
-      "core_reset": test_core_reset();
-      "line_reset": test_line_reset();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run the tests of a comma-separated list in turn
+    begin
+      string names [$];
+      int start;
+      int errors_before;
+      start = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == ",") begin
+          names.push_back(test_name.substr(start, index - 1));
+          start = index + 1;
+        end
+      end
+      foreach (names[index]) begin
+        if (index > 0) begin
+          restart_bench();
+          $display("%0.3f ns: test %s", $realtime, names[index]);
+        end
+        errors_before = errors;
+        run_test(names[index]);
+        $display("%0.3f ns: test %s done with %0d errors", $realtime, names[index], errors - errors_before);
+      end
+    end
     finish_run();
   end
 

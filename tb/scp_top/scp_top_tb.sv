@@ -241,13 +241,25 @@ module scp_top_tb;
     $finish;
   endtask
 
+  // The first test of a run stops it at 12 errors. A later one goes on to
+  // its end, so that the tests after it still run, and shows only its first 12.
+  localparam int TEST_ERRORS = 12;
+  int test_errors_before;
+  bit later_test;
+
   task automatic fail(string message);
     if (finished) return;
     error_count++;
-    $display("%s ERROR %s", now_text(), message);
-    if (error_count >= 12) begin
-      $display("too many errors, stopping");
-      finish_bench();
+    if (error_count - test_errors_before <= TEST_ERRORS) begin
+      $display("%s ERROR %s", now_text(), message);
+    end
+    if (error_count - test_errors_before == TEST_ERRORS) begin
+      if (!later_test) begin
+        $display("too many errors, stopping");
+        finish_bench();
+      end else begin
+        $display("too many errors, counting the rest of this test without showing them");
+      end
     end
   endtask
 
@@ -340,6 +352,8 @@ module scp_top_tb;
 
   // Framer model
   bit traffic_on;
+  real framer_move_ns [2];
+  bit ack_stale [PORTS];
   int port_rate [PORTS];
   bit framer_sel [PORTS];
   int active_count [PORTS];
@@ -429,8 +443,24 @@ module scp_top_tb;
         wait ((rate_sel[p] === 1'b1) != rate_ack[p]);
         #(random_ns(2.0, 12.0));
         framer_sel[p] = (rate_sel[p] === 1'b1);
-        #(random_ns(4.0, 16.0));
+        #(random_ns(framer_move_ns[0], framer_move_ns[1]));
         rate_ack[p] = framer_sel[p];
+      end
+    end
+
+    // After a core reset rate_ack is stale until the framer has followed rate_sel back to 0
+    always @(negedge core_rst_n) begin
+      ack_stale[p] = rate_ack[p] !== 1'b0;
+    end
+
+    always @(negedge rate_ack[p]) begin
+      ack_stale[p] = 0;
+    end
+
+    always @(posedge fr_in_ready[p]) begin
+      if (reset_seen && ack_stale[p]) begin
+        fail($sformatf("port %0d: fr_in_ready rose with rate_sel %b while rate_ack still held %b from before the core reset",
+                       p, rate_sel[p], rate_ack[p]));
       end
     end
 
@@ -2007,6 +2037,96 @@ module scp_top_tb;
     $display("%s test mode checks done", now_text());
   endtask
 
+  // A rate written soon after a core reset, while the framers still move
+  // back to line_b_clk, must wait for their acknowledgement of 0
+  task automatic test_reset_rate();
+    int offsets [4];
+    int none [PLANES];
+    offsets = '{0, 20, 50, 80};
+    for (int p = 0; p < PORTS; p++) begin
+      add_stream(p, 2 * p, (p + 1) % PORTS, free_egress((p + 1) % PORTS), SIZE_FULL);
+      add_stream(p, 2 * p + 1, (p + 3) % PORTS, free_egress((p + 3) % PORTS), SIZE_FULL);
+    end
+    bring_up();
+    traffic_on = 1;
+    #600.0;
+    for (int index = 0; index <= $size(offsets); index++) begin
+      drain(3000.0);
+      if (index == $size(offsets)) break;
+      framer_move_ns = '{30.0, 60.0};
+      $display("%s core reset, each port's map and rate %0d core cycles after it", now_text(), offsets[index]);
+      core_reset(10.0 * core_period);
+      repeat (offsets[index]) @(posedge core_clk);
+      for (int p = 0; p < PORTS; p++) configure_port(p, 1);
+      traffic_on = 1;
+      wait_ports_open(4000.0);
+      framer_move_ns = '{4.0, 16.0};
+      #400.0;
+    end
+    none = '{0, 0, 0, 0};
+    check_counters(none);
+  endtask
+
+  // Put the bench back to its state at time 0 between the tests of one run
+  task automatic restart_bench();
+    int errors;
+    traffic_on = 0;
+    reset_seen = 0;
+    #100.0;
+    for (int p = 0; p < PORTS; p++) fabric_queue[p].delete();
+    for (int k = 0; k < PLANES; k++) plane_front[k].delete();
+    for (int s = 0; s < STREAMS; s++) begin
+      chunk_start[s].delete();
+      chunk_length[s].delete();
+      pending_bytes[s].delete();
+    end
+    errors = error_count;
+    init_state();
+    error_count = errors;
+    setup_done = 1;
+  endtask
+
+  // Run each added test, and the restart between tests, in a process of its
+  // own. The sign-off command's simulator builds every task that one process
+  // calls into one function, and compiling that function is most of the time
+  // of the sign-off bench check.
+  localparam int RESTART = 1;
+  localparam int RESET_RATE = 2;
+  int process_test = 0;
+
+  initial forever begin
+    wait (process_test == RESTART);
+    restart_bench();
+    process_test = 0;
+  end
+
+  initial forever begin
+    wait (process_test == RESET_RATE);
+    test_reset_rate();
+    process_test = 0;
+  end
+
+  task automatic run_in_process(int test);
+    process_test = test;
+    wait (process_test == 0);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "fanin": test_fanin();
+      "resets": test_resets();
+      "line_resets": test_line_resets();
+      "rate": test_rate();
+      "long_reset": test_long_reset();
+      "mux": test_mux();
+      "status": test_status();
+      "test_clock": test_clock();
+      "reset_rate": run_in_process(RESET_RATE);
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Settings and state at time 0
   // Start with the resets high, so that asserting them gives the flip-flops a falling edge
   task automatic init_state();
@@ -2043,7 +2163,9 @@ module scp_top_tb;
     window_to = 0.0;
     for (int b = 0; b < 9; b++) fill_histogram[b] = 0;
     for (int r = 0; r < 5; r++) runs_histogram[r] = 0;
+    framer_move_ns = '{4.0, 16.0};
     for (int p = 0; p < PORTS; p++) begin
+      ack_stale[p] = 0;
       line_rst_n[p] = 1;
       rate_ack[p] = 0;
       framer_sel[p] = 0;
@@ -2156,25 +2278,38 @@ module scp_top_tb;
     setup_done = 1;
     fork
       begin
-        #20000.0;
-        fail("watchdog: the run took more than 20 us of simulated time");
+        int tests;
+        tests = 1;
+        for (int i = 0; i < test_name.len(); i++) tests += test_name[i] == ",";
+        #(20000.0 * tests);
+        fail($sformatf("watchdog: the run took more than %0d us of simulated time", 20 * tests));
         finish_bench();
       end
       watch_progress();
     join_none
 
-    case (test_name)
-      "workload": test_workload();
-      "fanin": test_fanin();
-      "resets": test_resets();
-      "line_resets": test_line_resets();
-      "rate": test_rate();
-      "long_reset": test_long_reset();
-      "mux": test_mux();
-      "status": test_status();
-      "test_clock": test_clock();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the tests of a comma-separated list in turn
+    begin
+      string names [$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          run_in_process(RESTART);
+          $display("%s test %s", now_text(), names[i]);
+        end
+        test_errors_before = error_count;
+        later_test = i > 0;
+        run_test(names[i]);
+        $display("%s test %s done with %0d errors", now_text(), names[i], error_count - test_errors_before);
+      end
+    end
     finish_bench();
   end
 
