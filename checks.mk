@@ -56,19 +56,20 @@ scp_port-equivalence-bad: $(PORT)/synth/scp_port.v
 # first clock edge, holds them with the clocks running, releases them, opens
 # the ports and fails on any control output that is unknown.
 
-# reset_run(level, RTL file list, output folder)
+# reset_run(level, RTL file list, output folder[, case, plusargs])
+# A case runs the same bench with its plusargs, under the name LEVEL_CASE.
 define reset_run
 	@mkdir -p $(3)
-	@{ cat $(2); echo tests/models/asap7_cells.sv; echo tests/reset/$(1)_reset_tb.sv; } > $(3)/$(1).f
-	@echo "reset: $(1), log in $(3)/$(1).log"
-	@start=$$(date +%s); status=0; $(call simulate_rtl,$(3)/$(1).f,$(1)_reset_tb,$(3)/$(1).log) || status=$$?; \
-	  grep -q "^reset: $(1) PASS" $(3)/$(1).log || [ $$status -ne 0 ] || status=1; \
-	  echo $$status > $(3)/$(1).status; \
-	  grep -h "^reset:\|ERROR" $(3)/$(1).log | head -24; \
-	  echo "reset: $(1) exit $$status after $$(( $$(date +%s) - start )) s"
+	@{ cat $(2); echo tests/models/asap7_cells.sv; echo tests/reset/$(1)_reset_tb.sv; echo $(5); } > $(3)/$(1)$(4).f
+	@echo "reset: $(1)$(4), log in $(3)/$(1)$(4).log"
+	@start=$$(date +%s); status=0; $(call simulate_rtl,$(3)/$(1)$(4).f,$(1)_reset_tb,$(3)/$(1)$(4).log) || status=$$?; \
+	  grep -q "^reset: $(1) PASS" $(3)/$(1)$(4).log || [ $$status -ne 0 ] || status=1; \
+	  echo $$status > $(3)/$(1)$(4).status; \
+	  grep -h "^reset:\|ERROR" $(3)/$(1)$(4).log | head -24; \
+	  echo "reset: $(1)$(4) exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
-check-reset: check-reset-port check-reset-top
+check-reset: check-reset-port check-reset-top check-reset-idle
 
 check-reset-port:
 	$(call reset_run,scp_port,rtl/scp_port.f,$(CHECKS)/reset)
@@ -77,6 +78,13 @@ check-reset-port:
 check-reset-top:
 	$(call reset_run,scp_top,rtl/scp_top.f,$(CHECKS)/reset)
 	@exit $$(cat $(CHECKS)/reset/scp_top.status)
+
+# The same from power-up with one line clock of each port idle
+check-reset-idle:
+	$(call reset_run,scp_port,rtl/scp_port.f,$(CHECKS)/reset,_idle_a,+idle=a)
+	$(call reset_run,scp_port,rtl/scp_port.f,$(CHECKS)/reset,_idle_b,+idle=b)
+	$(call reset_run,scp_top,rtl/scp_top.f,$(CHECKS)/reset,_idle,+idle_unused)
+	@exit $$(cat $(CHECKS)/reset/scp_port_idle_a.status $(CHECKS)/reset/scp_port_idle_b.status $(CHECKS)/reset/scp_top_idle.status | sort -n | tail -1)
 
 # Run both benches on RTL that leaves rate_sel out of the core reset
 check-reset-bad:
@@ -89,7 +97,7 @@ check-reset-bad:
 	  else echo "bad input: check-reset did not find the unknown rate_sel of $$level"; exit 1; fi; \
 	done
 
-.PHONY: check-reset check-reset-port check-reset-top check-reset-bad
+.PHONY: check-reset check-reset-port check-reset-top check-reset-idle check-reset-bad
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation of the placed partition

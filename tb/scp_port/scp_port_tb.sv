@@ -65,6 +65,7 @@ module scp_port_tb;
   // Run settings
   string test_name = "workload";
   string case_name = "pack";
+  string idle_clock = "a";
   int seed = 1;
   real core_period = 0.7407;
   int corrupt = 0;
@@ -300,10 +301,22 @@ module scp_port_tb;
     end
   end
 
+  // A line clock that is switched off stops low at the end of its cycle,
+  // and never starts if it is off from time 0
+  bit line_a_on = 1;
+  bit line_b_on = 1;
+  bit line_a_stopped = 0;
+  bit line_b_stopped = 0;
+
   initial begin
     #0.01;
     #(line_a_phase);
     forever begin
+      if (!line_a_on) begin
+        line_a_stopped = 1;
+        wait (line_a_on);
+        line_a_stopped = 0;
+      end
       line_a_clk = 1'b1;
       #(LINE_A_PERIOD / 2.0);
       line_a_clk = 1'b0;
@@ -315,6 +328,11 @@ module scp_port_tb;
     #0.01;
     #(line_b_phase);
     forever begin
+      if (!line_b_on) begin
+        line_b_stopped = 1;
+        wait (line_b_on);
+        line_b_stopped = 0;
+      end
       line_b_clk = 1'b1;
       #(LINE_B_PERIOD / 2.0);
       line_b_clk = 1'b0;
@@ -988,10 +1006,17 @@ module scp_port_tb;
     fr_out_ready = 1'b0;
     #0.02;
     forever begin
-      if (framer_sel) begin
-        @(posedge line_a_clk);
+      // The framer keeps its own logic on the other clock while its selected one is stopped
+      if (framer_sel ? !line_a_stopped : line_b_stopped) begin
+        @(posedge line_a_clk or posedge line_a_stopped);
+        if (line_a_stopped) begin
+          continue;
+        end
       end else begin
-        @(posedge line_b_clk);
+        @(posedge line_b_clk or posedge line_b_stopped);
+        if (line_b_stopped) begin
+          continue;
+        end
       end
       framer_sample();
       ->framer_edge;
@@ -1567,9 +1592,21 @@ module scp_port_tb;
     wait_open();
   endtask
 
+  // Line clock that the next core reset stops as it is asserted
+  string stop_at_reset = "";
+
   task automatic core_reset(int cycles);
     #(core_period * (random_below(1000) / 1000.0));
     core_rst_n = 1'b0;
+    if (stop_at_reset == "a") begin
+      line_a_on = 0;
+    end else if (stop_at_reset == "b") begin
+      line_b_on = 0;
+    end
+    if (stop_at_reset != "") begin
+      $display("%0.3f ns: line_%s_clk stopped at the core reset", $realtime, stop_at_reset);
+      stop_at_reset = "";
+    end
     reset_pulsed = 1;
     core_reset_time = $realtime;
     $display("%0.3f ns: core reset asserted", $realtime);
@@ -2290,10 +2327,74 @@ module scp_port_tb;
     final_checks();
   endtask
 
+  // A line clock idle from power-up, or stopped at a core reset, must not
+  // keep the port from opening on the other one
+  task automatic open_with_traffic(bit rate, output bit opened);
+    map_default();
+    open_port(rate);
+    opened = port_open_seen;
+    if (!opened) begin
+      $display("%0.3f ns: still closed at %s with line_a_clk %s and line_b_clk %s: rate_sel %b, rate_ack %b", $realtime,
+               rate ? "200G" : "100G", line_a_on ? "running" : "stopped", line_b_on ? "running" : "stopped", rate_sel,
+               rate_ack);
+      return;
+    end
+    ingress_tribs = all_tribs();
+    egress_tribs = all_tribs();
+    start_traffic(1, 1);
+    #1200.0;
+    drain(4000);
+    $display("%0.3f ns: traffic at %s done, %0d cells out and %0d chunks out so far", $realtime, rate ? "200G" : "100G",
+             cells_out, chunks_sent);
+  endtask
+
+  task automatic test_idle_clock();
+    bit rate;
+    bit opened;
+    rate = idle_clock == "b";
+    if (idle_clock == "a") begin
+      line_a_on = 0;
+    end else begin
+      line_b_on = 0;
+    end
+    $display("%0.3f ns: line_%s_clk idle from here, port at %s", $realtime, idle_clock, rate ? "200G" : "100G");
+    boot();
+    open_with_traffic(rate, opened);
+
+    // Start the idle clock and stop the one in use at a core reset
+    if (opened) begin
+      $display("%0.3f ns: line_%s_clk starts", $realtime, idle_clock);
+      line_a_on = 1;
+      line_b_on = 1;
+      stop_at_reset = rate ? "a" : "b";
+      core_reset(20);
+      open_with_traffic(!rate, opened);
+    end
+
+    // Swap back, so that each side's gate is left open by a stopped clock once
+    if (opened) begin
+      $display("%0.3f ns: line_%s_clk starts again", $realtime, rate ? "a" : "b");
+      line_a_on = 1;
+      line_b_on = 1;
+      stop_at_reset = rate ? "b" : "a";
+      core_reset(20);
+      open_with_traffic(rate, opened);
+    end
+
+    // A port that stayed closed holds its chunks and cells, which are not judged
+    line_a_on = 1;
+    line_b_on = 1;
+    if (opened) begin
+      final_checks();
+    end
+  endtask
+
   // Put the bench back to its state at time 0 between the tests of one run
   task automatic restart_bench();
     ingress_on = 0;
     egress_on = 0;
+    line_a_on = 1;
+    line_b_on = 1;
     judge = 0;
     directed_cells = 0;
     directed_chunks = 0;
@@ -2350,6 +2451,7 @@ module scp_port_tb;
     fr_out_waiting = 0;
     framer_move_cycles = 4;
     map_racing = 0;
+    stop_at_reset = "";
     cfg_busy = 0;
     cell_in_busy = 0;
     cell_in_beat = 0;
@@ -2375,6 +2477,7 @@ module scp_port_tb;
       "line_reset": test_line_reset();
       "random": test_random();
       "reset_rate": test_reset_rate();
+      "idle_clock": test_idle_clock();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2384,6 +2487,7 @@ module scp_port_tb;
     real watchdog;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("idle=%s", idle_clock));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("corrupt=%d", corrupt));
     void'($value$plusargs("period_ns=%f", core_period));

@@ -303,13 +303,17 @@ module scp_top_tb;
     end
   end
 
+  // Each line clock of a port can also be held off alone, from time 0 on if need be
+  bit line_a_on [PORTS];
+  bit line_b_on [PORTS];
+
   for (genvar p = 0; p < PORTS; p++) begin : g_clock
     initial begin
       line_a_clk[p] = 0;
       wait (setup_done);
       #(random_ns(0.0, line_a_period[p]));
       forever begin
-        wait (line_clocks_on);
+        wait (line_clocks_on && line_a_on[p]);
         line_a_clk[p] = 1;
         #(line_a_period[p] / 2.0);
         line_a_clk[p] = 0;
@@ -322,7 +326,7 @@ module scp_top_tb;
       wait (setup_done);
       #(random_ns(0.0, line_b_period[p]));
       forever begin
-        wait (line_clocks_on);
+        wait (line_clocks_on && line_b_on[p]);
         line_b_clk[p] = 1;
         #(line_b_period[p] / 2.0);
         line_b_clk[p] = 0;
@@ -2067,6 +2071,85 @@ module scp_top_tb;
     check_counters(none);
   endtask
 
+  // rate_sel of a 100G port is 0 from the reset on, so only fr_in_ready shows that it opened
+  function automatic bit all_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      if (fr_in_ready[p] !== 1'b1) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Each port's unused line clock idle, from power-up when this test comes
+  // first, then the clock in use stopped at a core reset and the other rate written
+  task automatic test_idle_clock();
+    string what;
+    string rates;
+    real start;
+    bit opened;
+    int none [PLANES];
+    what = $realtime < 100.0 ? "its unused clock idle from power-up" : "its unused clock stopped";
+    for (int p = 0; p < PORTS; p++) begin
+      port_rate[p] = random_below(2);
+      offer_gbps[p] = 90.0;
+      line_a_on[p] = port_rate[p] == 1;
+      line_b_on[p] = port_rate[p] == 0;
+    end
+    uniform_streams(1, SIZE_FULL);
+    bring_up();
+    for (int round = 0; round < 3; round++) begin
+
+      // Start the idle clocks, stop the ones in use at a core reset, and write the other rates
+      if (round > 0) begin
+        what = "the other clock stopped at the core reset";
+        for (int p = 0; p < PORTS; p++) begin
+          line_a_on[p] = 1;
+          line_b_on[p] = 1;
+        end
+        #50.0;
+        fork
+          core_reset(random_ns(15.0, 30.0));
+        join_none
+        #0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (port_rate[p] == 1) line_a_on[p] = 0;
+          else line_b_on[p] = 0;
+          port_rate[p] = 1 - port_rate[p];
+        end
+        wait (core_rst_n === 1'b1);
+        #20.0;
+        for (int p = 0; p < PORTS; p++) configure_port(p, 0);
+        wait_ports_open(4000.0);
+      end
+
+      // A port that stays closed holds its traffic, which is then not judged
+      start = $realtime;
+      while (!all_ready() && $realtime - start < 3000.0) #10.0;
+      opened = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if ((rate_sel[p] === 1'b1) != (port_rate[p] == 1) || rate_ack[p] != (port_rate[p] == 1) || fr_in_ready[p] !== 1'b1) begin
+          fail($sformatf("port %0d: closed at %s with %s, rate_sel %b rate_ack %b fr_in_ready %b", p,
+                         port_rate[p] == 1 ? "200G" : "100G", what, rate_sel[p], rate_ack[p], fr_in_ready[p]));
+          opened = 0;
+        end
+      end
+      if (!opened) break;
+
+      // Carry traffic on every port
+      rates = "";
+      for (int p = 0; p < PORTS; p++) rates = {rates, port_rate[p] == 1 ? "a" : "b"};
+      $display("%s every port open with %s, on line clocks %s", now_text(), what, rates);
+      traffic_on = 1;
+      #1500.0;
+      drain(4000.0);
+      none = '{0, 0, 0, 0};
+      check_counters(none);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      line_a_on[p] = 1;
+      line_b_on[p] = 1;
+    end
+  endtask
+
   // Put the bench back to its state at time 0 between the tests of one run
   task automatic restart_bench();
     int errors;
@@ -2092,6 +2175,7 @@ module scp_top_tb;
   // of the sign-off bench check.
   localparam int RESTART = 1;
   localparam int RESET_RATE = 2;
+  localparam int IDLE_CLOCK = 3;
   int process_test = 0;
 
   initial forever begin
@@ -2103,6 +2187,12 @@ module scp_top_tb;
   initial forever begin
     wait (process_test == RESET_RATE);
     test_reset_rate();
+    process_test = 0;
+  end
+
+  initial forever begin
+    wait (process_test == IDLE_CLOCK);
+    test_idle_clock();
     process_test = 0;
   end
 
@@ -2123,6 +2213,7 @@ module scp_top_tb;
       "status": test_status();
       "test_clock": test_clock();
       "reset_rate": run_in_process(RESET_RATE);
+      "idle_clock": run_in_process(IDLE_CLOCK);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2165,6 +2256,8 @@ module scp_top_tb;
     for (int r = 0; r < 5; r++) runs_histogram[r] = 0;
     framer_move_ns = '{4.0, 16.0};
     for (int p = 0; p < PORTS; p++) begin
+      line_a_on[p] = 1;
+      line_b_on[p] = 1;
       ack_stale[p] = 0;
       line_rst_n[p] = 1;
       rate_ack[p] = 0;

@@ -62,6 +62,11 @@ module scp_port_reset_tb;
   logic [3:0]   scan_in = 4'b0000;
   logic [3:0]   scan_out;
 
+  // A line clock named by +idle=a or +idle=b never toggles, and the port
+  // opens at the rate of the other one
+  string idle_clock = "";
+  bit rate = 1'b1;
+
   bit checking = 1'b0;
   int unknown_count = 0;
   int cycle = 0;
@@ -125,12 +130,16 @@ module scp_port_reset_tb;
 
   initial begin
     #0.41;
-    forever #(LINE_A_PERIOD / 2.0) line_a_clk = ~line_a_clk;
+    if (idle_clock != "a") begin
+      forever #(LINE_A_PERIOD / 2.0) line_a_clk = ~line_a_clk;
+    end
   end
 
   initial begin
     #0.77;
-    forever #(LINE_B_PERIOD / 2.0) line_b_clk = ~line_b_clk;
+    if (idle_clock != "b") begin
+      forever #(LINE_B_PERIOD / 2.0) line_b_clk = ~line_b_clk;
+    end
   end
 
   // Copy rate_sel back as the framer does, a few core cycles late
@@ -174,9 +183,14 @@ module scp_port_reset_tb;
 
   initial begin
     int waited;
+    bit closed;
 
     // Assert both resets before the first clock edge and keep the clocks running
     $display("reset: scp_port from an unknown state");
+    if ($value$plusargs("idle=%s", idle_clock)) begin
+      rate = idle_clock == "b";
+      $display("reset: line_%s_clk idle from power-up, rate %0d", idle_clock, rate);
+    end
     #(ASSERT_AT);
     core_rst_n = 1'b0;
     line_rst_n = 1'b0;
@@ -192,9 +206,9 @@ module scp_port_reset_tb;
     $display("reset: released at %0.3f ns", $realtime);
     wait_core(20);
 
-    // Select line_a_clk and wait for the port to open
+    // Select the running line clock and wait for the port to open
     cfg_addr = 6'd32;
-    cfg_data = 9'd1;
+    cfg_data = {8'd0, rate};
     cfg_valid = 1'b1;
     waited = 0;
     do begin
@@ -214,15 +228,16 @@ module scp_port_reset_tb;
     end
     if (fr_in_ready !== 1'b1) begin
       $error("reset: port not open %0d core cycles after the rate write", OPEN_TIMEOUT);
+      closed = 1'b1;
     end else begin
       $display("reset: port open at %0.3f ns, rate_sel %b", $realtime, rate_sel);
     end
     wait_core(RUN_CYCLES);
 
-    if (unknown_count == 0) begin
+    if (unknown_count == 0 && !closed) begin
       $display("reset: scp_port PASS, no control output unknown in %0d core cycles", checked);
     end else begin
-      $error("reset: scp_port FAIL, %0d unknown control outputs", unknown_count);
+      $error("reset: scp_port FAIL, %0d unknown control outputs%s", unknown_count, closed ? ", port closed" : "");
     end
     $finish;
   end

@@ -49,6 +49,9 @@ module scp_top_reset_tb;
   logic [15:0]               scan_in = '0;
   logic [15:0]               scan_out;
 
+  // With +idle_unused each port's unused line clock never toggles
+  bit idle_unused = 1'b0;
+
   bit checking = 1'b0;
   int unknown_count = 0;
   int cycle = 0;
@@ -224,12 +227,16 @@ module scp_top_reset_tb;
   for (genvar p = 0; p < PORTS; p++) begin : g_line
     initial begin
       #(0.29 + 0.11 * p);
-      forever #(LINE_A_PERIOD / 2.0) line_a_clk[p] = ~line_a_clk[p];
+      if (!idle_unused || p % 2 == 0) begin
+        forever #(LINE_A_PERIOD / 2.0) line_a_clk[p] = ~line_a_clk[p];
+      end
     end
 
     initial begin
       #(0.53 + 0.23 * p);
-      forever #(LINE_B_PERIOD / 2.0) line_b_clk[p] = ~line_b_clk[p];
+      if (!idle_unused || p % 2 == 1) begin
+        forever #(LINE_B_PERIOD / 2.0) line_b_clk[p] = ~line_b_clk[p];
+      end
     end
 
     // Copy rate_sel back as the framer does, a few core cycles late
@@ -322,9 +329,14 @@ module scp_top_reset_tb;
 
   initial begin
     int waited;
+    bit closed;
 
     // Assert every reset before the first clock edge and keep the clocks running
     $display("reset: scp_top from an unknown state");
+    idle_unused = $test$plusargs("idle_unused");
+    if (idle_unused) begin
+      $display("reset: line_b_clk of the 200G ports and line_a_clk of the 100G ports idle from power-up");
+    end
     #(ASSERT_AT);
     core_rst_n = 1'b0;
     line_rst_n = '0;
@@ -350,15 +362,16 @@ module scp_top_reset_tb;
     end
     if (fr_in_ready !== '1) begin
       $error("reset: ports not open %0d core cycles after the rate writes, fr_in_ready %b", OPEN_TIMEOUT, fr_in_ready);
+      closed = 1'b1;
     end else begin
       $display("reset: every port open at %0.3f ns, rate_sel %b", $realtime, rate_sel);
     end
     wait_core(RUN_CYCLES);
 
-    if (unknown_count == 0) begin
+    if (unknown_count == 0 && !closed) begin
       $display("reset: scp_top PASS, no control output unknown in %0d core cycles", checked);
     end else begin
-      $error("reset: scp_top FAIL, %0d unknown control outputs", unknown_count);
+      $error("reset: scp_top FAIL, %0d unknown control outputs%s", unknown_count, closed ? ", ports closed" : "");
     end
     $finish;
   end
