@@ -69,7 +69,7 @@ define reset_run
 	  echo "reset: $(1)$(4) exit $$status after $$(( $$(date +%s) - start )) s"
 endef
 
-check-reset: check-reset-port check-reset-top check-reset-idle
+check-reset: check-reset-port check-reset-top check-reset-idle check-line-reset
 
 check-reset-port:
 	$(call reset_run,scp_port,rtl/scp_port.f,$(CHECKS)/reset)
@@ -86,6 +86,22 @@ check-reset-idle:
 	$(call reset_run,scp_top,rtl/scp_top.f,$(CHECKS)/reset,_idle,+idle_unused)
 	@exit $$(cat $(CHECKS)/reset/scp_port_idle_a.status $(CHECKS)/reset/scp_port_idle_b.status $(CHECKS)/reset/scp_top_idle.status | sort -n | tail -1)
 
+# Line resets at random phases of core_clk in mid-traffic. The partition
+# bench runs inside a monitor that names the core domain's view of the line
+# reset, because a zero-delay simulation does not show the race at the ports.
+check-line-reset:
+	@mkdir -p $(CHECKS)/line_reset
+	@{ cat rtl/scp_port.f; echo tests/models/asap7_cells.sv; echo tb/scp_port/scp_port_memory.sv; \
+	  echo tb/scp_port/scp_port_tb.sv; echo tests/reset/scp_port_line_reset_tb.sv; echo +test=line_reset_phase; \
+	  echo +period_ns=0.7407; } > $(CHECKS)/line_reset/scp_port.f
+	@echo "line reset: scp_port, log in $(CHECKS)/line_reset/scp_port.log"
+	@start=$$(date +%s); status=0; \
+	  $(call simulate_rtl,$(CHECKS)/line_reset/scp_port.f,scp_port_line_reset_tb,$(CHECKS)/line_reset/scp_port.log) || status=$$?; \
+	  [ "$$(tail -1 $(CHECKS)/line_reset/scp_port.log)" = "BENCH PASS" ] || [ $$status -ne 0 ] || status=1; \
+	  grep -h "ERROR" $(CHECKS)/line_reset/scp_port.log | head -12; tail -4 $(CHECKS)/line_reset/scp_port.log; \
+	  echo "line reset: scp_port exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  exit $$status
+
 # Run both benches on RTL that leaves rate_sel out of the core reset
 check-reset-bad:
 	$(call patched_rtl,tests/cases/faults/reset_removed.patch,$(CHECKS)/bad/reset)
@@ -97,7 +113,7 @@ check-reset-bad:
 	  else echo "bad input: check-reset did not find the unknown rate_sel of $$level"; exit 1; fi; \
 	done
 
-.PHONY: check-reset check-reset-port check-reset-top check-reset-idle check-reset-bad
+.PHONY: check-reset check-reset-port check-reset-top check-reset-idle check-line-reset check-reset-bad
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation of the placed partition

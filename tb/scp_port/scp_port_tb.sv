@@ -2389,6 +2389,28 @@ module scp_port_tb;
     end
   endtask
 
+  // Line resets at random phases of core_clk in mid-traffic
+  task automatic test_line_reset_phase();
+    real phase;
+    boot();
+    map_default();
+    open_port(1);
+    ingress_tribs = all_tribs();
+    egress_tribs = all_tribs();
+    start_traffic(1, 1);
+    #600.0;
+    for (int index = 0; index < 12; index++) begin
+      @(core_edge);
+      phase = random_below(1000) / 1000.0;
+      #(phase * core_period);
+      $display("%0.3f ns: line reset %0d at %0.3f of the core cycle", $realtime, index + 1, phase);
+      line_reset(10 + random_below(60));
+      #(200.0 + random_below(300));
+    end
+    drain(4000);
+    final_checks();
+  endtask
+
   // Put the bench back to its state at time 0 between the tests of one run
   task automatic restart_bench();
     ingress_on = 0;
@@ -2478,6 +2500,7 @@ module scp_port_tb;
       "random": test_random();
       "reset_rate": test_reset_rate();
       "idle_clock": test_idle_clock();
+      "line_reset_phase": test_line_reset_phase();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
