@@ -870,9 +870,11 @@ module scp_top_tb;
     end
   endtask
 
-  // Fabric streams
+  // Fabric streams, unless a test drives fab_in itself
+  bit fabric_direct;
+
   always @(posedge core_clk) begin
-    if (!scan_test) fabric_step();
+    if (!scan_test && !fabric_direct) fabric_step();
   end
 
   task automatic fabric_step();
@@ -905,10 +907,12 @@ module scp_top_tb;
 
   always @(negedge core_clk) begin
     if (!scan_test) begin
-      for (int k = 0; k < PLANES; k++) begin
-        fab_in_valid[k] = next_fab_in_valid[k];
-        fab_in_data[k] = next_fab_in_data[k];
-        fab_out_ready[k] = next_fab_out_ready[k];
+      if (!fabric_direct) begin
+        for (int k = 0; k < PLANES; k++) begin
+          fab_in_valid[k] = next_fab_in_valid[k];
+          fab_in_data[k] = next_fab_in_data[k];
+          fab_out_ready[k] = next_fab_out_ready[k];
+        end
       end
       stat_addr = stat_select;
     end
@@ -2041,6 +2045,70 @@ module scp_top_tb;
     $display("%s test mode checks done", now_text());
   endtask
 
+  // fab<k>_in_ready falls with core_rst_n between two core edges, so the
+  // cell offered then is not taken on the next edge and waits for the release
+  task automatic test_reset_ready();
+    real phases [3];
+    real phase;
+    int value;
+    int taken_in_reset;
+    phases = '{0.15, 0.45, 0.8};
+    bring_up();
+    fabric_direct = 1;
+    for (int k = 0; k < PLANES; k++) begin
+      fab_in_valid[k] = 0;
+      fab_out_ready[k] = 1;
+    end
+    taken_in_reset = 0;
+    for (int k = 0; k < PLANES; k++) begin
+      int late = 0;
+      int taken = 0;
+      foreach (phases[index]) begin
+        phase = phases[index] + random_ns(-0.05, 0.05);
+
+        // Offer a reserved cell just after an edge where ready is high
+        @(posedge core_clk);
+        while (fab_in_ready[k] !== 1'b1) @(posedge core_clk);
+        #0.02;
+        fab_in_data[k] = discard_cell(2 * k, 9);
+        fab_in_valid[k] = 1;
+
+        // Assert the core reset before the next edge
+        #(phase * core_period - 0.02);
+        $display("%s plane %0d: core reset %0.2f of a cycle after the edge, with a cell offered", now_text(), k, phase);
+        fork
+          core_reset(random_ns(7.0, 12.0));
+        join_none
+        #0.005;
+        late += fab_in_ready[k] !== 1'b0;
+        $display("%s fab%0d_in_ready %b 5 ps after core_rst_n fell", now_text(), k, fab_in_ready[k]);
+        @(posedge core_clk);
+        taken += fab_in_ready[k] === 1'b1;
+
+        // Keep the cell offered until it is taken after the release
+        wait (core_rst_n === 1'b1);
+        @(posedge core_clk);
+        while (fab_in_ready[k] !== 1'b1) @(posedge core_clk);
+        #0.02;
+        fab_in_valid[k] = 0;
+        fab_in_data[k] = '0;
+        repeat (4) @(posedge core_clk);
+        read_status(16 + k, value);
+        if (value != 1) begin
+          fail($sformatf("plane %0d: discard counter %0d after the release, expected the held cell alone", k, value));
+        end
+      end
+      if (late > 0 || taken > 0) begin
+        fail($sformatf("fab%0d_in_ready was still high 5 ps after core_rst_n fell in %0d of %0d tries, and a cell was taken on the next core edge in %0d",
+                       k, late, $size(phases), taken));
+      end
+      taken_in_reset += taken;
+    end
+    $display("%s %0d of %0d cells taken on the first edge of a core reset", now_text(), taken_in_reset,
+             PLANES * $size(phases));
+    fabric_direct = 0;
+  endtask
+
   // A rate written soon after a core reset, while the framers still move
   // back to line_b_clk, must wait for their acknowledgement of 0
   task automatic test_reset_rate();
@@ -2176,11 +2244,18 @@ module scp_top_tb;
   localparam int RESTART = 1;
   localparam int RESET_RATE = 2;
   localparam int IDLE_CLOCK = 3;
+  localparam int RESET_READY = 4;
   int process_test = 0;
 
   initial forever begin
     wait (process_test == RESTART);
     restart_bench();
+    process_test = 0;
+  end
+
+  initial forever begin
+    wait (process_test == RESET_READY);
+    test_reset_ready();
     process_test = 0;
   end
 
@@ -2212,6 +2287,7 @@ module scp_top_tb;
       "mux": test_mux();
       "status": test_status();
       "test_clock": test_clock();
+      "reset_ready": run_in_process(RESET_READY);
       "reset_rate": run_in_process(RESET_RATE);
       "idle_clock": run_in_process(IDLE_CLOCK);
       default: fail($sformatf("unknown test %s", name));
@@ -2254,6 +2330,7 @@ module scp_top_tb;
     window_to = 0.0;
     for (int b = 0; b < 9; b++) fill_histogram[b] = 0;
     for (int r = 0; r < 5; r++) runs_histogram[r] = 0;
+    fabric_direct = 0;
     framer_move_ns = '{4.0, 16.0};
     for (int p = 0; p < PORTS; p++) begin
       line_a_on[p] = 1;
