@@ -87,7 +87,7 @@
    "+test=core_reset",
    "+test=line_reset",
    "+test=random +seed=1",
-   "+test=random,idle_clock,reset_rate +seed=2"
+   "+test=random,idle_clock,reset_rate,empty_cell +seed=2"
   ],
   "timescale": "1ns/1ps"
  },

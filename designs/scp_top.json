@@ -198,7 +198,7 @@
    "+test=workload +seed=1",
    "+test=fanin +seed=1",
    "+test=resets +seed=1",
-   "+test=resets,reset_ready,reset_rate,idle_clock +seed=2",
+   "+test=resets,reset_ready,reset_rate,empty_cell,idle_clock +seed=2",
    "+test=line_resets +seed=1",
    "+test=line_resets +seed=2",
    "+test=rate +seed=1",

@@ -2327,6 +2327,44 @@ module scp_port_tb;
     final_checks();
   endtask
 
+  // Chunks of several destinations wait behind a held cell_out for longer
+  // than the cell timeout, and no cell may then open with nothing staged
+  task automatic test_empty_cell();
+    int destinations [$];
+    int hold_cycles;
+    int cells_before;
+    boot();
+    map_default();
+    open_port(1);
+    for (int round = 0; round < 3; round++) begin
+      case (round)
+        0: destinations = '{1, 4, 6};
+        1: destinations = '{0, 1, 2, 3, 4, 5};
+        default: destinations = '{0, 3, 5, 7};
+      endcase
+      hold_cycles = 300 + 50 * round;
+      $display("%0.3f ns: four chunks for each of %0d destinations behind cell_out held for %0d cycles", $realtime,
+               destinations.size(), hold_cycles);
+      cell_out_hold = 1;
+      cells_before = cells_out;
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        foreach (destinations[index]) begin
+          offers.push_back(make_offer(destinations[index] + 8 * round, 32));
+        end
+      end
+      wait_offers();
+      wait_core(hold_cycles);
+      if (cells_out != cells_before) begin
+        fail("a cell left while cell_out_ready was low");
+      end
+      cell_out_hold = 0;
+      drain(2000);
+      $display("%0.3f ns: %0d cells left after the release", $realtime, cells_out - cells_before);
+    end
+    final_checks();
+    print_fill();
+  endtask
+
   // A line clock idle from power-up, or stopped at a core reset, must not
   // keep the port from opening on the other one
   task automatic open_with_traffic(bit rate, output bit opened);
@@ -2499,6 +2537,7 @@ module scp_port_tb;
       "line_reset": test_line_reset();
       "random": test_random();
       "reset_rate": test_reset_rate();
+      "empty_cell": test_empty_cell();
       "idle_clock": test_idle_clock();
       "line_reset_phase": test_line_reset_phase();
       default: fail($sformatf("unknown test %s", name));

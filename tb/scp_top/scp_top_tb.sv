@@ -358,6 +358,7 @@ module scp_top_tb;
   bit traffic_on;
   real framer_move_ns [2];
   bit ack_stale [PORTS];
+  int chunk_budget [PORTS];
   int port_rate [PORTS];
   bit framer_sel [PORTS];
   int active_count [PORTS];
@@ -613,7 +614,7 @@ module scp_top_tb;
   task automatic offer_chunk(int p);
     logic [255:0] data;
     next_in_valid[p] = 0;
-    if (!traffic_on || (active_count[p] == 0 && junk_left[p] == 0)) return;
+    if (!traffic_on || (active_count[p] == 0 && junk_left[p] == 0) || chunk_budget[p] == 0) return;
     if (!chunk_chosen[p]) choose_chunk(p);
     if (offer_gbps[p] > 0.0 && credit[p] < real'(chosen_count[p])) return;
     if (random_below(100) >= valid_percent[p]) return;
@@ -635,6 +636,7 @@ module scp_top_tb;
   task automatic accept_chunk(int p);
     int s;
     chunk_offered[p] = 0;
+    if (chunk_budget[p] > 0) chunk_budget[p]--;
     if (offer_gbps[p] > 0.0) credit[p] -= real'(chosen_count[p]);
     if (chosen_junk[p]) begin
       junk_accepted[p]++;
@@ -2139,6 +2141,52 @@ module scp_top_tb;
     check_counters(none);
   endtask
 
+  // Every port sends four chunks for each of several destinations while the
+  // fabric holds fab<k>_out_ready low for longer than the cell timeout
+  task automatic test_empty_cell();
+    int destinations [5];
+    int counts [3];
+    int none [PLANES];
+    bit done;
+    destinations = '{1, 4, 6, 3, 0};
+    counts = '{5, 4, 3};
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (destinations[index]) begin
+        add_stream(p, destinations[index] + 8 * (p % 3), destinations[index], free_egress(destinations[index]), SIZE_FULL);
+      end
+    end
+    bring_up();
+    foreach (counts[round]) begin
+      $display("%s fab_out_ready low while every port takes four chunks for each of %0d destinations", now_text(),
+               counts[round]);
+      for (int p = 0; p < PORTS; p++) begin
+        active_count[p] = counts[round];
+        round_position[p] = 0;
+        chunk_budget[p] = 4 * counts[round];
+        for (int index = 0; index < counts[round]; index++) begin
+          active_trib[p][index] = destinations[index] + 8 * (p % 3);
+        end
+      end
+      fabric_ready_percent = 0;
+      traffic_on = 1;
+      done = 0;
+      while (!done) begin
+        @(posedge core_clk);
+        done = 1;
+        for (int p = 0; p < PORTS; p++) begin
+          if (chunk_budget[p] != 0) done = 0;
+        end
+      end
+      repeat (320) @(posedge core_clk);
+      $display("%s fab_out_ready high again", now_text());
+      fabric_ready_percent = 100;
+      drain(3000.0);
+    end
+    for (int p = 0; p < PORTS; p++) chunk_budget[p] = -1;
+    none = '{0, 0, 0, 0};
+    check_counters(none);
+  endtask
+
   // rate_sel of a 100G port is 0 from the reset on, so only fr_in_ready shows that it opened
   function automatic bit all_ready();
     for (int p = 0; p < PORTS; p++) begin
@@ -2245,6 +2293,7 @@ module scp_top_tb;
   localparam int RESET_RATE = 2;
   localparam int IDLE_CLOCK = 3;
   localparam int RESET_READY = 4;
+  localparam int EMPTY_CELL = 5;
   int process_test = 0;
 
   initial forever begin
@@ -2262,6 +2311,12 @@ module scp_top_tb;
   initial forever begin
     wait (process_test == RESET_RATE);
     test_reset_rate();
+    process_test = 0;
+  end
+
+  initial forever begin
+    wait (process_test == EMPTY_CELL);
+    test_empty_cell();
     process_test = 0;
   end
 
@@ -2289,6 +2344,7 @@ module scp_top_tb;
       "test_clock": test_clock();
       "reset_ready": run_in_process(RESET_READY);
       "reset_rate": run_in_process(RESET_RATE);
+      "empty_cell": run_in_process(EMPTY_CELL);
       "idle_clock": run_in_process(IDLE_CLOCK);
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -2336,6 +2392,7 @@ module scp_top_tb;
       line_a_on[p] = 1;
       line_b_on[p] = 1;
       ack_stale[p] = 0;
+      chunk_budget[p] = -1;
       line_rst_n[p] = 1;
       rate_ack[p] = 0;
       framer_sel[p] = 0;
