@@ -13,6 +13,7 @@ module scp_port_tb;
   localparam int OPEN_TIMEOUT = 256;
   localparam int SHORT_TIMEOUT = 64;
   localparam int LINE_RESET_GRACE = 8;
+  localparam int LINE_RESET_SEEN = 3;
   // A few cells at two cycles each and the pipeline, far short of the timeout
   localparam int STAGED_RUNS_LIMIT = 64;
   // A cell whose header comes this many core cycles after line_rst_n rises
@@ -377,6 +378,7 @@ module scp_port_tb;
   int whole_cells [$];
   int block_fate [int];
   string block_header_place [int];
+  bit block_before_seen [int];
 
   int expected_chunk_drops = 0;
   int cell_drops_min = 0;
@@ -453,7 +455,11 @@ module scp_port_tb;
         end
       end else if (block_fate[block] == DROPPED || last || corrupt == 7) begin
         dropped++;
-        cell_drops_min++;
+        // A cell taken before the core side sees the line reset is flushed
+        // from the egress slots uncounted, or discarded and counted.
+        if (!block_before_seen[block]) begin
+          cell_drops_min++;
+        end
       end else begin
         open++;
       end
@@ -727,6 +733,7 @@ module scp_port_tb;
       mode = new_block(0.0, 0);
       whole_cells.push_back(mode);
       block_fate[mode] = 0;
+      block_before_seen[mode] = !released && header_time - line_reset_time < LINE_RESET_SEEN * core_period;
       block_header_place[mode] = $sformatf("header %0.1f cycles after line_rst_n %s",
                                            (header_time - (released ? line_release_time : line_reset_time)) / core_period,
                                            released ? "rose" : "fell");
