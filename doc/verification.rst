@@ -14,7 +14,9 @@ Running the bench
 -----------------
 
 The runs are listed once, in the bench entry of ``designs/scp_top.json``,
-which the sign-off command also reads. ``tb/scp_top/run.sh`` runs each of
+which the sign-off command also reads. It takes twelve runs, so one run can
+chain several tests (``+test=a,b``); the first test of a chain draws the
+same random numbers as when it runs alone. ``tb/scp_top/run.sh`` runs each of
 them in the simulator and writes one log a run to
 ``build/scp_top_bench/``. To repeat one run, give the simulator
 ``+test=NAME +seed=N``.
@@ -33,7 +35,26 @@ them in the simulator and writes one log a run to
        equal to the rate in use.
    * - ``resets`` (seeds 1 and 2)
      - A line reset of one port with chunks waiting on both sides, then a
-       core reset while the fabric holds cells for one port.
+       core reset while the fabric holds cells for one port. With seed 2
+       the same run goes on with ``reset_ready``, ``reset_rate``,
+       ``empty_cell`` and ``idle_clock``.
+   * - ``reset_ready``
+     - ``core_rst_n`` falls between core edges while a cell is offered on
+       each plane: ``fab<k>_in_ready`` is low at once, and no cell is taken
+       on the next edge.
+   * - ``reset_rate``
+     - A core reset of 10 core cycles on ports open at 200G, then the rate
+       and the map written 0 to 80 core cycles after the release, while the
+       framer models still move back to ``line_b_clk``: no port opens before
+       ``rate_ack`` has followed ``rate_sel``, and every chunk leaves once.
+   * - ``empty_cell``
+     - ``fab<k>_out_ready`` held low while four 32-byte chunks are staged
+       for several destinations over more than 256 core cycles, then
+       raised: no cell opens with nothing staged.
+   * - ``idle_clock``
+     - Each port's unused line clock idle from power-up, and the clock in
+       use stopped as a core reset is asserted: every port opens on the
+       clock that runs.
    * - ``line_resets`` (seeds 1 and 2)
      - Ten line resets of random ports, from 0.5 to 300 ns long.
    * - ``rate`` (seeds 1 and 2)
