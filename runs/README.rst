@@ -289,3 +289,33 @@ commit of its inputs.
      -
      - 248,983
      - 193,676
+   * - `Reset and rate defects <reset-defects.rst>`_
+     - partition
+     - RTL of bd3c237, constraints of 0d5e4a2; whole sign-off run: FAIL, 21 checks pass, mutants open (listed), clock, constraint and exception checks stopped at their audit time-out
+     - +26.6
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 16,034.5
+     - 100,683
+   * - `Reset and rate defects <reset-defects.rst>`_
+     - top
+     - layout of 0d5e4a2, three balance rounds; sign-off slack, parasitics, corners, electrical alone: slack fails on the fabric inputs
+     - -2.4
+     - -11.1
+     - -6.2 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - `Reset and rate defects <reset-defects.rst>`_
+     - top
+     - layout of 304aee2, five balance rounds; the same checks: slack fails on the fabric inputs (listed)
+     - -2.6
+     - -3.5
+     - -4.8 (FF)
+     - 0
+     - 0
+     - 248,903.0
+     - 198,472

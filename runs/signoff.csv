@@ -1,18 +1,14 @@
 name,figure,value
 scp_port,bench_port_gbps,217.7
-scp_port,cell_area_um2,15999.8
+scp_port,cell_area_um2,16034.5
 scp_port,core_area_um2,24679.6
 scp_port,die_area_um2,25021
-scp_port,excepted_endpoints,8662
-scp_port,exceptions,15
-scp_port,hold_slack_ns,0.007432
-scp_port,max_delays_ns,4.2701
+scp_port,hold_slack_ns,0.005045
 scp_port,period_ns,0.7407
-scp_port,power_mw,61.9048
-scp_port,setup_slack_ns,0.016894
-scp_port,synth_cells,87779
-scp_port,timed_endpoints,138029
-scp_port,wire_length_um,671686
+scp_port,power_mw,62.4886
+scp_port,setup_slack_ns,0.026634
+scp_port,synth_cells,87324
+scp_port,wire_length_um,660980
 scp_top,bench_fanin_gbps,212.82
 scp_top,bench_port_gbps,216.49
 scp_top,cell_area_um2,30397.5
