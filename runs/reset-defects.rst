@@ -185,5 +185,8 @@ Not run
 
 No whole sign-off run of the top was made on these layouts: its audit
 sessions need about three hours each, and the partition's whole run took
-the machine until 13:51. The top's bench, coverage, mutant, gate-level,
-DRC, LVS, IR drop and power checks were not run on them.
+the machine until 13:51. The top's coverage, mutant, gate-level, DRC, LVS,
+IR drop and power checks were not run on them. Its bench, with the new
+tests, passed 32 of 32 runs in ``signoff run signoff/scp_top.toml --only
+lock,design,bench`` at commit 3581d47 (``bench_port_gbps=216.49``,
+``bench_fanin_gbps=212.82``, 3,342 s).
