@@ -147,6 +147,17 @@ setup at SS, +13.3 ps of hold at FF) gave, in the same four checks alone:
      - -2.6 ps, 4 endpoints
      - -4.8 ps, 248 endpoints
 
+Every miss is an input of plane 0. In the balance's last timing with the
+kit's rules, plane 0 holds all 295 hold misses and the one setup miss,
+while planes 1 to 3 keep at least +1.0, +4.0 and +3.4 ps of hold and
++2.4, +3.7 and +3.7 ps of setup. Plane 0's paths carry four or five hold
+buffers each, and the sum of setup slack at SS and hold slack at FF on
+them is as small as 6.8 ps, less than the smallest delay cell moves the
+two apart (HB1xp67 in SLVT: 16.3 ps at SS for 9.8 ps at FF). Its input
+registers are clocked within 3 ps of plane 1's at both corners (616.7
+and 618.9 ps mean at SS, 437.7 and 436.4 ps at FF, flat timing), so the
+narrow window is in plane 0's data paths, not in its clock.
+
 The fabric inputs stay listed (``scp_top:slack``). The planner removes a
 hold buffer from a path short of setup and restores that path's hold by a
 delay cell in the next round, so setup and hold trade places from round
