@@ -107,8 +107,9 @@ Open (the items the sign-off command or the project's scripts judge stand
 in `signoff/pending` with their figures):
 
 - The top's slack check on the fabric inputs (-2.6 ps of setup at SS on
-  4 endpoints and -4.8 ps of hold at FF on 248). The fabric port balance
-  mends setup at SS and hold at FF on the same input paths in turn, and
+  4 endpoints and -4.8 ps of hold at FF on 248), all inputs of plane 0,
+  whose paths leave as little as 6.8 ps between the two. The fabric port
+  balance mends setup at SS and hold at FF on the same paths in turn, and
   five rounds end where three did (see
   [reset and rate defects](runs/reset-defects.rst)).
 - No whole sign-off run of the top has been made on these layouts, and its
