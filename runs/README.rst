@@ -291,7 +291,7 @@ commit of its inputs.
      - 193,676
    * - `Reset and rate defects <reset-defects.rst>`_
      - partition
-     - RTL of bd3c237, constraints of 0d5e4a2; whole sign-off run: FAIL, 21 checks pass, mutants open (listed), clock, constraint and exception checks stopped at their audit time-out
+     - RTL of bd3c237, constraints of 0d5e4a2; whole sign-off run: FAIL, 21 checks pass, mutants open (listed), clock, constraint and exception checks stopped at their audit time-out; those four pass alone with six times the time-out
      - +26.6
      - 0
      - +5.0 (FF)

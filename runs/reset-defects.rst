@@ -88,6 +88,17 @@ session ran past 60 minutes:
            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
    figures: setup_slack_ns=0.026634 hold_slack_ns=0.005045 power_mw=62.489
 
+With six times the base time-out (commit 35a5bcc), ``signoff run
+signoff/scp_port.toml --only clocks,sdc,constrained,exceptions -j 4`` on
+the same layout passed all four:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 6688 s
+   PASS  constrained  26 of 26 items passed, 6689 s
+   PASS  clocks       21 of 21 items passed, 6689 s
+   PASS  sdc          31 of 31 items passed, 6691 s
+
 Its bench check ran the twelve runs of commit 0d5e4a2; the runs that chain
 the new tests passed on their own (``--only lock,design,bench``, 17 of 17,
 at commit 3581d47). The crossing entries were first completed for the

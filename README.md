@@ -18,7 +18,8 @@ constraints of commit 0d5e4a2 (see
 [reset and rate defects](runs/reset-defects.rst)). The partition's whole
 sign-off run on this layout passed 21 checks, with the mutant check open
 (a listed fault of the command); its clock, constraint and exception
-checks ran out of time.
+checks ran out of time, and pass in a run of those checks alone with a
+longer time-out.
 On the top, the sign-off command's slack check misses on the fabric
 inputs (-2.6 ps of setup at SS on 4 endpoints and -4.8 ps of hold at FF
 on 248), since the fabric port balance no longer converges;
@@ -119,8 +120,9 @@ in `signoff/pending` with their figures):
   has judged them (a `tool:` row for each).
 - The partition's whole run on these layouts: its clock, constraint and
   exception checks stopped when their audit session ran past 60 minutes.
-  The configuration now gives six times the base time-out; a whole run
-  with it has not been made.
+  The configuration now gives six times the base time-out, and with it a
+  run of those four checks alone passes all four on the same layout; a
+  whole run with it has not been made.
 - The top's `levels` check, which needs a passing whole run of the
   partition on the same GDS and RTL.
 - The top's gate-level runs fail from random starts: at the top the
