@@ -115,9 +115,10 @@ in `signoff/pending` with their figures):
   [reset and rate defects](runs/reset-defects.rst)).
 - No whole sign-off run of the top has been made on these layouts, and its
   coverage, mutant, gate-level, DRC, LVS and IR drop checks have not run
-  on them (its bench, with the new tests, passes 32 of 32 on the RTL). Its clock, constraint and exception
-  checks read audit sessions of about three hours each, so no whole run
-  has judged them (a `tool:` row for each).
+  on them (its bench, with the new tests, passes 32 of 32 on the RTL).
+  Its clock, constraint and exception checks read audit sessions of about
+  three hours each, so no whole run has judged them (a `tool:` row for
+  each).
 - The partition's whole run on these layouts: its clock, constraint and
   exception checks stopped when their audit session ran past 60 minutes.
   The configuration now gives six times the base time-out, and with it a
