@@ -149,6 +149,13 @@ in `signoff/pending` with their figures):
   handshake output high in the first cycle after a reset and the
   Interface document has it rise on the edge after the domain leaves
   reset; no make target runs them.
+- The top's layout does not repeat exactly: a clean clone of commit
+  a274f3f built it with 199,236 cells where the recorded build has
+  198,472, and its own checks then miss where the recorded layout meets:
+  flat core_clk insertion 650.8 ps against 650, flat shift hold at FF
+  -0.6 ps on 2 endpoints, and 9 SLVT flip-flops at the top against the
+  listed 1. CI from a clean clone therefore fails on the clocks, flat
+  timing and SLVT steps until the cause is found.
 - Weaknesses found and not yet mended: the top workload meets 211 Gb/s
   with the random draw of its listed seed, but another draw at seed 1 gave
   port 1 191.9 Gb/s of egress; the partition bench's core reset can fall
