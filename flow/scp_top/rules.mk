@@ -23,8 +23,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   WORK_HOME=$(CURDIR)/$(TOP)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(TOP)/synth/scp_top.v SCP_PORT_VIEWS=$(abspath $(TOP_PORT_VIEWS)) $(FLOW_TOOLS)
 
-$(TOP)/keys/synth: FORCE
-	$(call update_key,$@,rtl/scp_top.f $(TOP_RTL) rtl/port/scp_port.sv $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE) $(SYNTH_CLOCK_GATE))
+# Synthesis reads the partition's slow timing view, so the views come first
+$(TOP)/keys/synth: $(TOP_PORT_VIEWS)/scp_port.lef FORCE
+	$(call update_key,$@,rtl/scp_top.f $(TOP_RTL) rtl/port/scp_port.sv $(TOP_SDC) $(TOP_PORT_VIEWS)/scp_port_slow.lib \
+  tools/synth.tcl tools/tools.mk,$(DONT_USE) $(SYNTH_CLOCK_GATE))
 
 $(TOP)/keys/floorplan: $(TOP)/keys/synth FORCE
 	$(call update_key,$@,$< $(TOP_CONFIG) $(TOP_PORT_FILES) flow/scp_top/floorplan.tcl flow/scp_top/pdn.tcl flow/scripts/scan_swap.tcl $(wildcard tools/top.mk),$(DONT_USE))
@@ -65,7 +67,7 @@ $(TOP)/rtl.f: $(TOP)/keys/synth
 	@printf '%s\n' $(abspath $(TOP_RTL) rtl/port/scp_port.sv) > $@
 
 $(TOP)/synth/scp_top.v: $(TOP)/keys/synth $(TOP)/rtl.f
-	$(call synthesize,scp_top,$(CURDIR)/$(TOP)/rtl.f,$(CURDIR)/$(TOP_SDC),$(CURDIR)/$(TOP)/synth,$(TOP_MEMORY_LIB) $(wildcard $(abspath $(TOP_PORT_VIEWS))/scp_port_slow.lib),scp_port)
+	$(call synthesize,scp_top,$(CURDIR)/$(TOP)/rtl.f,$(CURDIR)/$(TOP_SDC),$(CURDIR)/$(TOP)/synth,$(TOP_MEMORY_LIB) $(abspath $(TOP_PORT_VIEWS))/scp_port_slow.lib,scp_port)
 	@cat $(TOP)/synth/cells.txt
 
 # Floorplan, place and build the clock tree
