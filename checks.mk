@@ -315,6 +315,9 @@ check-clocks-bad: $(addsuffix /timing.tsv,$(filter-out %/shift,$(FLAT_RUNS)))
 	  if [ $$status -ne 0 ] && grep -q "^MISS  core_clk skew" $(CHECKS)/bad/clocks.log; then \
 	    echo "bad input: check-clocks failed on the tightened skew limit as it should"; \
 	  else echo "bad input: check-clocks gave exit $$status on a 20 ps skew limit"; exit 1; fi
+	@if python3 scripts/listed_misses.py $(CHECKS)/bad/clocks.log; then \
+	  echo "bad input: CI would pass the 20 ps skew limit as a listed miss"; exit 1; \
+	else echo "bad input: CI fails the skew miss, which has no row, as it should"; fi
 
 .PHONY: check-flat-timing check-clocks check-flat-timing-bad check-clocks-bad
 

@@ -60,10 +60,10 @@ def main():
         print(text)
         lines.append(text)
 
-    def judge(value, limit, what):
+    def judge(value, limit, what, key):
         if value <= limit:
             return "ok"
-        misses.append(f"{what} {value:.1f} ps against {limit:.0f}")
+        misses.append((key, value, f"{what} {value:.1f} ps against {limit:.0f}"))
         return "MISS"
 
     note("Clock insertion and skew on the flat routed design (ps, derated late arrivals)")
@@ -111,8 +111,10 @@ def main():
                 insertion = max(s.late_ps for s in core)
                 skew = insertion - min(s.late_ps for s in core)
                 if judged:
-                    verdicts = (judge(insertion, arguments.core_insertion_ps, f"core_clk insertion at {name} in {mode}"),
-                                judge(skew, arguments.core_skew_ps, f"core_clk skew at {name} in {mode}"))
+                    verdicts = (judge(insertion, arguments.core_insertion_ps, f"core_clk insertion at {name} in {mode}",
+                                      f"clocks_core_insertion_{mode}"),
+                                judge(skew, arguments.core_skew_ps, f"core_clk skew at {name} in {mode}",
+                                      f"clocks_core_skew_{mode}"))
                 else:
                     verdicts = ("reference", "reference")
                 note(f"  insertion {insertion:.1f} against {arguments.core_insertion_ps:.0f}: {verdicts[0]}; "
@@ -138,8 +140,10 @@ def main():
                 skew = high - low
                 verdict = ""
                 if judged:
-                    verdict = "  " + "/".join((judge(insertion, arguments.line_insertion_ps, f"{level} line_clk insertion at {name} in {mode}"),
-                                               judge(skew, arguments.line_skew_ps, f"{level} line_clk skew at {name} in {mode}")))
+                    verdict = "  " + "/".join((judge(insertion, arguments.line_insertion_ps, f"{level} line_clk insertion at {name} in {mode}",
+                                                     f"clocks_{level}_line_insertion_{mode}"),
+                                               judge(skew, arguments.line_skew_ps, f"{level} line_clk skew at {name} in {mode}",
+                                                     f"clocks_{level}_line_skew_{mode}")))
                 note(f"  {level:10} {len(registers):6d} {pins[0].late_ps:7.1f} {low:9.1f} {high:9.1f} {insertion:10.1f} {skew:7.1f}{verdict}")
             note(f"  limits: insertion {arguments.line_insertion_ps:.0f}, skew {arguments.line_skew_ps:.0f}")
 
@@ -159,8 +163,9 @@ def main():
     note("")
     for fault in faults:
         note(f"FAIL  {fault}")
-    for miss in misses:
-        note(f"MISS  {miss}")
+    for key, value, text in misses:
+        note(f"MISS  {text}")
+        note(f"miss {key} {value:.1f}")
     failed = bool(faults or misses)
     note(f"clocks: {'FAIL' if failed else 'PASS'}, {len(misses)} misses, {len(faults)} faults")
     os.makedirs(os.path.dirname(os.path.abspath(arguments.report)), exist_ok=True)
