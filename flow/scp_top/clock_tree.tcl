@@ -138,6 +138,15 @@ for {set p 0} {$p < 8} {incr p} {
 set level $columns_loads
 set positions $leaf_x
 set depth 3
+
+# Keep each branch off the rows of the buffers that it passes
+# A branch runs on the row of its ends, where the via stacks of the
+# leaves and nodes along it close the wide tracks: with every level on
+# one row the router took one branch of the centre 28 um round them, and
+# made the east half of the tree 13 ps late. Level-2 nodes stay on the
+# leaves' row, level 1 goes three rows above it and the centre three rows
+# below, so no branch passes a buffer on its own row.
+set level_rows {0 -0.81 1 0.81 2 0.0}
 while {[llength $level] > 1} {
     incr depth -1
     set next {}
@@ -149,7 +158,7 @@ while {[llength $level] > 1} {
         foreach loads [list $left $right] child_x [list $x0 $x1] {
             for {set i 1} {$i < $steps} {incr i} {
                 set child [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
-                    -location [list [expr {$child_x + ($x - $child_x) * $i / $steps}] $trunk_y] \
+                    -location [list [expr {$child_x + ($x - $child_x) * $i / $steps}] [expr {$trunk_y + [dict get $level_rows $depth]}]] \
                     -buffer_name clock_repeat -net_name clock_repeat]
                 lappend tree_nets [output_net $child]
                 set loads [input_pin $child]
@@ -159,7 +168,8 @@ while {[llength $level] > 1} {
         set node_inputs {}
         foreach loads [list $left $right] {
             set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $loads \
-                -location [list $x $trunk_y] -buffer_name clock_node$depth -net_name clock_branch$depth]
+                -location [list $x [expr {$trunk_y + [dict get $level_rows $depth]}]] -buffer_name clock_node$depth \
+                -net_name clock_branch$depth]
             lappend tree_nets [output_net $buffer]
             lappend node_inputs {*}[input_pin $buffer]
         }
