@@ -45,7 +45,7 @@ $(TOP)/keys/clock: $(TOP)/keys/cts FORCE
 
 $(TOP)/keys/route: $(TOP)/keys/cts FORCE
 	$(call update_key,$@,$< $(TOP_MODE_SDC) flow/scripts/route_eco.tcl flow/scripts/port_balance.tcl flow/scripts/port_paths.tcl \
-  flow/scripts/signoff_extract.tcl scripts/port_balance.py,)
+  flow/scripts/signoff_extract.tcl scripts/port_balance.py flow/scripts/best_round.py,)
 
 $(TOP)/keys/final: $(TOP)/keys/route FORCE
 	$(call update_key,$@,$< $(TOP_PORT_GDS),)
@@ -86,12 +86,18 @@ $(TOP)/stamps/cts: $(TOP)/keys/cts $(TOP)/stamps/place
 	$(TOP_ORFS) do-cts
 	@touch $@
 
-# Route globally, then in detail, and fill the rows
+# Route globally, then in detail, keep the best round of the fabric port
+# balance, and fill the rows
+# The balance does not converge: each round's new routes move the other
+# fabric paths by a few ps, so a later round can be worse than an earlier.
 $(TOP)/stamps/route: $(TOP)/keys/route $(TOP)/stamps/cts
 	@echo "routing: scp_top"
-	@$(TOP_ORFS) do-route > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
+	@$(TOP_ORFS) do-5_1_grt do-5_2_route > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
 	@grep -h "overflow\|Total wire length\|Number of violations" $(TOP)/route.log | tail -6
 	@grep -h "^port_balance: round" $(TOP)/route.log | tail -5
+	@python3 flow/scripts/best_round.py $(TOP)/orfs/reports/asap7/scp_top/base/port_balance.txt --results $(TOP_ORFS_RESULTS) \
+	  | tee -a $(TOP)/route.log | tail -1; test $${PIPESTATUS[0]} -eq 0
+	@$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc >> $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
 	@rm -f $(TOP_ORFS_RESULTS)/balance/*.odb $(TOP_ORFS_RESULTS)/balance/*.def $(TOP_ORFS_RESULTS)/balance/*.spef
 	@touch $@
 
