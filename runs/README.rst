@@ -319,3 +319,43 @@ commit of its inputs.
      - 0
      - 248,903.0
      - 198,472
+   * - `Partition sign-off, fifth whole run <port-signoff-5.rst>`_
+     - partition
+     - layout of 0d5e4a2; whole sign-off run: OPEN, 25 checks pass, mutants open (listed)
+     - +26.6
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 16,035
+     - 100,683
+   * - `Top: repeatable build <top-trunk.rst>`_
+     - top
+     - clean checkout of a274f3f, routed (flow's report; the same figures rebuilt at 627bf81)
+     - +3.5
+     - 0
+     - -2.9 (FF)
+     - 0
+     - 0
+     - 248,943.2
+     - 199,308
+   * - `Top: wider trunk <top-trunk.rst>`_
+     - top
+     - 0.288 um trunk, routed (flow's report); not kept
+     - -12.5
+     - -64.8
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 250,175.4
+     - 214,580
+   * - `Top: trunk rows, best balance round <top-trunk.rst>`_
+     - top
+     - layout of 0bc9670; sign-off slack, parasitics, corners, electrical alone: slack fails (listed)
+     - -2.0
+     - -27.4
+     - -3.2 (FF)
+     - 0
+     - 0
+     - 248,794.6
+     - 197,666

@@ -11,46 +11,42 @@ eight copies of one hardened port partition (`scp_port`) under a top level
 ![Top level routed](runs/scp_top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS with 0
-router violations and no overflow, and both are full scan. They were
-built again from the RTL of commit bd3c237, which mends five defects of
-the resets and the rate change found after the freeze, with the
-constraints of commit 0d5e4a2 (see
-[reset and rate defects](runs/reset-defects.rst)). The partition's whole
-sign-off run on this layout passed 21 checks, with the mutant check open
-(a listed fault of the command); its clock, constraint and exception
-checks ran out of time, and pass in a run of those checks alone with a
-longer time-out.
-On the top, the sign-off command's slack check misses on the fabric
-inputs (-2.6 ps of setup at SS on 4 endpoints and -4.8 ps of hold at FF
-on 248), since the fabric port balance no longer converges;
-no whole sign-off run of the top has been made on this layout. The table
-gives each target against its measured figure and the run that made it.
-Unless a row says otherwise, the figures and the pictures come from the
-layouts built from commit 0d5e4a2, with the top's fabric port balance of
-commit 304aee2.
+router violations and no overflow, and both are full scan. The partition
+is built from the RTL of commit bd3c237 with the constraints of commit
+0d5e4a2, and its whole sign-off run on that layout gave SIGNOFF OPEN:
+every check passed but the mutant check, which a listed fault of the
+command stops (see [partition sign-off, fifth run](runs/port-signoff-5.rst)).
+The top is built at commit 0bc9670, with its clock tree's levels on rows
+of their own and the best round of its fabric port balance (see
+[top: repeatable build, clock trunk rows](runs/top-trunk.rst)). On it the
+sign-off command's slack check misses by -2.0 ps of setup at SS and -3.2
+ps of hold at FF; no whole sign-off run of the top has been made on this
+layout. The table gives each target against its measured figure and the
+run that made it. Unless a row says otherwise, the figures and the
+pictures come from these two layouts.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | +26.6 ps in every mode (sign-off slack check) | [reset and rate defects](runs/reset-defects.rst) |
-| core clock setup, top | as above | -2.6 ps on 4 fabric inputs (sign-off slack check, missed, listed; the flow's own report reads +15.8 ps) | [reset and rate defects](runs/reset-defects.rst) |
-| hold | 10 ps uncertainty, SS and FF | partition: +5.0 ps at FF (sign-off); top: -4.8 ps at FF on 248 fabric inputs (sign-off, missed, listed; +13.3 ps at FF in the flow's report) | [reset and rate defects](runs/reset-defects.rst) |
-| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -66.5 to -68.4 ps, asynchronous -27.7 ps (partition 7's line reset synchronizer); core_clk setup met (+13.3 ps); hold met at FF (+6.0 ps, shift +5.9 ps) | `make check-flat-timing` |
+| core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | +26.6 ps in every mode (sign-off slack check) | [partition sign-off, fifth run](runs/port-signoff-5.rst) |
+| core clock setup, top | as above | -2.0 ps on 45 endpoints, a status copy between planes (sign-off slack check, missed, listed; the flow's own report reads +18.0 ps) | [top trunk rows](runs/top-trunk.rst) |
+| hold | 10 ps uncertainty, SS and FF | partition: +5.0 ps at FF (sign-off); top: -3.2 ps at FF on 93 fabric inputs (sign-off, missed, listed; +13.1 ps at FF in the flow's report) | [partition sign-off, fifth run](runs/port-signoff-5.rst), [top trunk rows](runs/top-trunk.rst) |
+| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -65.7 to -68.5 ps, asynchronous -114.9 ps and shift path delay -72.0 ps (the core reset into partition 7); core_clk setup met (+18.0 ps); hold met at FF (+6.0 ps, shift +5.9 ps) | `make check-flat-timing` |
 | throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench, 32 of 32 runs pass with the new tests) | bench check, `test=workload`, `--only lock,design,bench` at commit 3581d47 |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
 | partition cells | about 32,000 | 87,324 synthesized, 100,683 routed | `make scp_port-routed-report` |
-| top cells | about 35,000 | 198,472 routed (80,820 without buffers and ties) | `make scp_top-routed-report` |
+| top cells | about 35,000 | 197,666 routed (80,340 without buffers and ties) | `make scp_top-routed-report` |
 | die | about 4:1 | 1,270.08 x 317.52 um (4.0:1), fixed at RTL freeze | [RTL freeze](runs/rtl-freeze.rst) |
 | partition starting utilization | 60% | 59.9% (147.096 x 170.1 um, fixed at RTL freeze) | `make scp_port-floorplan` |
 | channels between partitions | 12 um or less | 11.88 um | [top route](runs/top-route.rst) |
-| core clock insertion, skew, flat | 650 ps, 120 ps | 639.4 ps, skew 65.9 ps, flat at SS | `make check-clocks` |
+| core clock insertion, skew, flat | 650 ps, 120 ps | 634.9 ps, skew 68.6 ps, flat at SS | `make check-clocks` |
 | core clock insertion in a partition | 230 ps at SS (the partition's share) | 252.7 ps, spread 61.7 ps (missed, listed) | `make scp_port-routed-report` |
 | line clock insertion, skew | 400 ps, 60 ps | 231.5 ps, skew 15.2 ps, flat at SS in both mux positions | `make check-clocks` |
-| SLVT share | 25% of cells a level | 14.2% partition, 15.0% top (routed, clock network included); 118 SLVT flip-flops in the partition and 1 at the top (missed, listed) | `make check-slvt` |
+| SLVT share | 25% of cells a level | 14.2% partition, 17.0% top (routed, clock network included); 118 SLVT flip-flops in the partition and 3 at the top (missed, listed) | `make check-slvt` |
 | scan chains | full scan, every chain shifts | every flip-flop on a chain; 4 partition chains, 16 top chains: all shift a pattern through | `make check-scan-port check-scan-top` |
 | clock domain crossings | Gray pointers within the shorter period | every crossing bounded by its capture period, the pointers on core_clk by 740.7 ps, at both levels | `make check-crossing-bounds` |
-| static IR drop | 1.0% partition, 2.0% top | partition: 0.75% on the worst rail (VDD), sign-off; top: not run on this layout (0.92% on the layout of commit bed73ab) | [reset and rate defects](runs/reset-defects.rst), [top sign-off, fifth run](runs/top-signoff-5.rst) |
+| static IR drop | 1.0% partition, 2.0% top | partition: 0.75% on the worst rail (VDD), sign-off; top: not run on this layout (0.92% on the layout of commit bed73ab) | [partition sign-off, fifth run](runs/port-signoff-5.rst), [top sign-off, fifth run](runs/top-signoff-5.rst) |
 | equivalence of the routed netlists | proved | both levels proved equal to their RTL | `make scp_port-equivalence-routed scp_top-equivalence-routed` |
 
 Figures that rest on the SRAM macros' typical-only timing view are
@@ -74,8 +70,10 @@ Closed:
 - The constraints of both levels by mode, with each Gray pointer that
   steps on core_clk bounded by the core period; synthesis, floorplan, scan
   (full scan at both levels), power grid, placement, clock tree with its
-  wide trunk and matched H-tree, routing, the routed ECO and GDS of both
-  levels; the partition's abstract and timing views.
+  wide trunk and matched H-tree (each level on rows of its own), routing,
+  the routed ECO and GDS of both levels; the partition's abstract and
+  timing views. A stage reruns when its inputs change, and a build from a
+  clean checkout repeats the recorded figures.
 - `make handoff` writes the hand-off views of both levels (GDS, LEF,
   Liberty at three corners, netlist, SPEF, constraints), and
   `make check-handoff` confirms them.
@@ -95,9 +93,10 @@ Closed:
   hold keeps its margin without them (see
   [top hold trim](runs/top-hold-trim.rst)), and then balances the fabric
   ports in two extractions, the flow's and one with the kit's rules alone
-  as sign-off reads the layout, by threshold swaps and delay cells. On the
-  top layout of commit bed73ab the sign-off command's slack check then
-  passed in every mode and corner (+2.9 ps setup, +3.9 ps hold; see
+  as sign-off reads the layout, by threshold swaps and delay cells, and
+  keeps the best of its rounds. On the top layout of commit bed73ab the
+  sign-off command's slack check then passed in every mode and corner
+  (+2.9 ps setup, +3.9 ps hold; see
   [top fabric port balance](runs/top-port-balance.rst) and
   [top sign-off, fifth run](runs/top-signoff-5.rst)).
 - The top's constraints read in under three minutes a session in the
@@ -107,34 +106,33 @@ Closed:
 Open (the items the sign-off command or the project's scripts judge stand
 in `signoff/pending` with their figures):
 
-- The top's slack check on the fabric inputs (-2.6 ps of setup at SS on
-  4 endpoints and -4.8 ps of hold at FF on 248), all inputs of plane 0,
-  whose paths leave as little as 6.8 ps between the two. The fabric port
-  balance mends setup at SS and hold at FF on the same paths in turn, and
-  five rounds end where three did (see
-  [reset and rate defects](runs/reset-defects.rst)).
-- No whole sign-off run of the top has been made on these layouts, and its
+- The top's slack check: -3.2 ps of hold at FF on 93 fabric inputs and
+  -2.0 ps of setup at SS on 45 endpoints of a status copy between planes.
+  The sign-off extraction reads the clock trunk's wide wire at minimum
+  width, where the flow's own reads +18.0 ps and +13.1 ps, and the fabric
+  port balance does not converge on it (see
+  [top: repeatable build, clock trunk rows](runs/top-trunk.rst)).
+- No whole sign-off run of the top has been made on this layout, and its
   coverage, mutant, gate-level, DRC, LVS and IR drop checks have not run
-  on them (its bench, with the new tests, passes 32 of 32 on the RTL).
+  on it (its bench, with the new tests, passes 32 of 32 on the RTL).
   Its clock, constraint and exception checks read audit sessions of about
   three hours each, so no whole run has judged them (a `tool:` row for
   each).
-- The partition's whole run on these layouts: its clock, constraint and
-  exception checks stopped when their audit session ran past 60 minutes.
-  The configuration now gives six times the base time-out, and with it a
-  run of those four checks alone passes all four on the same layout; a
-  whole run with it has not been made.
 - The top's `levels` check, which needs a passing whole run of the
-  partition on the same GDS and RTL.
+  partition on the same GDS and RTL; the partition's run is OPEN on its
+  mutant check.
 - The top's gate-level runs fail from random starts: at the top the
   sign-off command simulates each partition as its RTL, and a flip-flop
   whose asynchronous clear starts asserted never sees an edge in that
   simulation (a `tool:` row). From all ones the runs pass.
-- The flat timing misses (see the table).
+- The flat timing misses (see the table). The core reset misses by
+  -114.9 ps into partition 7: the partitions' timing views carry no bound
+  on their core_rst_n pins, so the top buffers that 1.3 mm net for slew
+  alone.
 - The partition's core_clk insertion (252.7 ps against its 230 ps share;
   the flat insertion meets 650 ps with it; see
   [partition clock insertion](runs/port-clock-reset.rst)).
-- The routed partition holds 118 SLVT flip-flops and the top 1, which the
+- The routed partition holds 118 SLVT flip-flops and the top 3, which the
   plan does not allow; the flow's setup repairs put them in (see
   [SLVT flip-flops](runs/slvt-flops.rst)).
 - The partition's mutant check cannot run: the sign-off command's mutant
@@ -149,13 +147,6 @@ in `signoff/pending` with their figures):
   handshake output high in the first cycle after a reset and the
   Interface document has it rise on the edge after the domain leaves
   reset; no make target runs them.
-- The top's layout does not repeat exactly: a clean clone of commit
-  a274f3f built it with 199,236 cells where the recorded build has
-  198,472, and its own checks then miss where the recorded layout meets:
-  flat core_clk insertion 650.8 ps against 650, flat shift hold at FF
-  -0.6 ps on 2 endpoints, and 9 SLVT flip-flops at the top against the
-  listed 1. CI from a clean clone therefore fails on the clocks, flat
-  timing and SLVT steps until the cause is found.
 - Weaknesses found and not yet mended: the top workload meets 211 Gb/s
   with the random draw of its listed seed, but another draw at seed 1 gave
   port 1 191.9 Gb/s of egress; the partition bench's core reset can fall
@@ -186,7 +177,7 @@ the check names each of its misses, each stands in `signoff/pending` under
 its own key (a `*` may stand for a port), no worse than the row's figure,
 and the check reports no fault (`scripts/listed_misses.py`). The bench runs
 and the early sign-off runs go beside the layout flow, which runs one make
-step at a time. The last CI run took 4,607 s against the 30 minutes aimed
+step at a time. The last CI run took 3,592 s against the 30 minutes aimed
 at. `.ci/run` installs what these use and runs it. A stage reruns when the content of its inputs
 changes, not their dates.
 
