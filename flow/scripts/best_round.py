@@ -39,11 +39,10 @@ def main():
         print(f"best_round: round {number} worst {scores[number]:.2f} ps")
     last = max(rounds)
     best = max(sorted(scores), key=lambda number: (scores[number], number))
-    if best == last:
-        print(f"best_round: keeping the last round, {last}")
-        return 0
 
     # Put the best round's database in place of the routing stage's own
+    # The stage's own is the last timed round only when no round stopped
+    # the balance early, so the best round's database is copied even then.
     source = f"{arguments.results}/balance/round{best}.odb"
     target = f"{arguments.results}/5_2_route.odb"
     shutil.copyfile(source, target)

@@ -32,7 +32,12 @@ proc time_ports {round} {
     write_db $balance_dir/round$round.odb
     write_def $balance_dir/round$round.def
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    # Stop the rounds on a layout that does not extract, such as one whose
+    # last routing left a net open, and keep the rounds timed so far.
+    if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+        puts "port_balance: round $round does not extract ($message), so the rounds stop"
+        return 0
+    }
     write_spef $balance_dir/flow$round.spef
     set script [open $balance_dir/round$round.sh w]
     puts $script "cd $balance_dir"
@@ -69,6 +74,7 @@ proc time_ports {round} {
         puts $report $line
         close $report
     }
+    return 1
 }
 
 # Plan and apply one round
@@ -148,7 +154,9 @@ proc mend_ports {round} {
 file delete $::env(REPORTS_DIR)/port_balance.txt
 set balance_rounds $::env(BALANCE_ROUNDS)
 for {set round 1} {$round <= $balance_rounds} {incr round} {
-    time_ports $round
+    if {![time_ports $round]} break
     mend_ports $round
 }
-time_ports [expr {$balance_rounds + 1}]
+if {$round > $balance_rounds} {
+    time_ports $round
+}
