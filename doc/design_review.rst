@@ -113,7 +113,11 @@ First review
        lies outside the width table of M6 and M7 and the trunk was routed
        at single width. With the trunk at 0.16 um, BUFx24 every 400 um and
        one driver for each side of a node, 640.2 ps with 65.3 ps of skew
-       at SS, passing (run record Top clock trunk).
+       at SS, passing (run record Top clock trunk). With every level on
+       one row a clean build gave 650.8 ps, since one branch was routed
+       round the buffers on its row; with the levels on rows of their own,
+       634.9 ps with 68.6 ps of skew (run record Top: repeatable build,
+       clock trunk rows and the best balance round).
    * - R11
      - A padded trunk makes the west branch drift from the east one across
        corners, beyond the port skew window.
@@ -123,8 +127,9 @@ First review
      - Clock-only trial (leaves matched within 1 ps). Flat timing of the
        routed top (``make check-clocks``): the 6,972 fabric registers lie
        within 19.0 ps below and 15.1 ps above their mean at SS, and
-       13.2 ps below and 11.0 ps above at FF; sign-off
-       ``clocks`` at the top not yet run.
+       13.2 ps below and 11.0 ps above at FF; on the top of commit
+       0bc9670, 16.3 ps below and 31.5 ps above at SS and 14.5 ps below
+       and 23.3 ps above at FF; sign-off ``clocks`` at the top not yet run.
    * - R12
      - The planned 100 x 80 um partition cannot hold the flip-flops and
        logic at 60%.

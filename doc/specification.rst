@@ -361,8 +361,11 @@ The core clock runs in one line from the corner pin to the die centre and
 then as a matched H-tree (equal segments, identical buffers, no padding)
 to the eight partition pins, their macro clusters and the four plane
 slices. The line and the tree are routed on M6 and M7 at 0.16 um, a width
-of those layers' width table. Wire and buffer delays then scale alike across corners, so
-the fabric registers stay within the port skew window (R10, R11).
+of those layers' width table. Each level of the tree stands on rows of its
+own in the strip above the partitions, so that no branch passes the via
+stacks of a buffer on its own row. Wire and buffer delays then scale alike
+across corners, so the fabric registers stay within the port skew window
+(R10, R11).
 
 The SRAM macros have a typical-only Liberty view. Their instances carry a
 10% timing derate, and every figure that rests on them is an estimate.
