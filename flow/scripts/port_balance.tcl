@@ -36,6 +36,8 @@ proc time_ports {round} {
     # last routing left a net open, and keep the rounds timed so far.
     if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
         puts "port_balance: round $round does not extract ($message), so the rounds stop"
+        # Route the open nets again, so that the stage can end.
+        detailed_route {*}$::all_args
         return 0
     }
     write_spef $balance_dir/flow$round.spef
