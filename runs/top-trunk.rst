@@ -152,3 +152,23 @@ the top buffers that 1.3 mm net for slew alone: 24 small buffers take
 693 ps from the pin at the northwest corner to partition 7, and the
 partition's own wiring adds 173 ps against the 740.7 ps bound. Whether
 a build meets it depends on where the slew repair puts its buffers.
+
+Core reset bound, tried and not kept
+------------------------------------
+
+A top constraint that bounds ``core_rst_n`` to each partition pin by the
+core cycle less a 200 ps share for the partition's own wiring (applied
+only where the partitions are blocks, since flat timing times the whole
+path) was built on a branch of commit b2d277a. The top's repair then met
+it with 91.5 ps to spare at SS (path delay group of the flow's routed
+report), where the slew repair alone had taken 693 ps to partition 7,
+and flat timing then met the core reset: asynchronous setup +53.0 ps at
+SS and the shift path delay +177.4 ps, with flat insertion 628.4 ps.
+That build's sixth balance round left 28 nets open and stopped the
+routing stage on the extraction error (RCX-0577); commits b2d277a and
+226d465 end the rounds there, route the open nets again and keep the
+best round, and the stage then ended with 0 router violations. But the
+fabric port balance on that layout reached only -13.55 ps at best in the
+sign-off extraction (round 4 of 5), against -3.16 ps on the layout of
+commit 0bc9670, so the constraint was not kept for this release; the
+fabric port balance decides the sign-off slack more than the reset does.

@@ -128,7 +128,9 @@ in `signoff/pending` with their figures):
 - The flat timing misses (see the table). The core reset misses by
   -114.9 ps into partition 7: the partitions' timing views carry no bound
   on their core_rst_n pins, so the top buffers that 1.3 mm net for slew
-  alone.
+  alone. A top bound on those pins met on a trial build, whose fabric
+  port balance then came out 10 ps worse, so it was not kept (see
+  [top: repeatable build, clock trunk rows](runs/top-trunk.rst)).
 - The partition's core_clk insertion (252.7 ps against its 230 ps share;
   the flat insertion meets 650 ps with it; see
   [partition clock insertion](runs/port-clock-reset.rst)).
