@@ -146,6 +146,15 @@ The project's own checks on this layout:
      - pass
      - pass
 
+A run of the remaining checks of the top except the four that read the
+audit sessions (``--only lock,placement,size,structure,design,grid,
+crossings,lvs,equiv,bench,coverage,power,routing,mutants,rtl,ir,drc,
+gatesim,macros,levels -j 6``) was stopped at 2 h 06 min to land the
+session. By then lock, size, structure, design, equiv (6 of 6) and bench
+(32 of 32 runs, 6,562 s) had passed; placement, grid, crossings, LVS,
+coverage, power, routing, mutants, rtl, IR drop, DRC, gate-level runs and
+levels had not reported, so they are not judged on this layout.
+
 The asynchronous misses are the core reset into partition 7. The
 partitions' timing views carry no bound on their ``core_rst_n`` pins, so
 the top buffers that 1.3 mm net for slew alone: 24 small buffers take

@@ -115,9 +115,11 @@ in `signoff/pending` with their figures):
   width, where the flow's own reads +18.0 ps and +13.1 ps, and the fabric
   port balance does not converge on it (see
   [top: repeatable build, clock trunk rows](runs/top-trunk.rst)).
-- No whole sign-off run of the top has been made on this layout, and its
-  coverage, mutant, gate-level, DRC, LVS and IR drop checks have not run
-  on it (its bench, with the new tests, passes 32 of 32 on the RTL).
+- No whole sign-off run of the top has been made on this layout. A run of
+  its other checks was stopped after 2 h 06 min with equivalence and the
+  bench (32 of 32) passed; its coverage, mutant, gate-level, DRC, LVS, IR
+  drop, placement, grid, crossing and routing checks have not reported on
+  it.
   Its clock, constraint and exception checks read audit sessions of about
   three hours each, so no whole run has judged them (a `tool:` row for
   each).
