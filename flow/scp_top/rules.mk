@@ -8,6 +8,7 @@ TOP_SDC := constraints/scp_top/scp_top.sdc
 TOP_MODE_SDC := $(wildcard constraints/scp_top/scp_top_*.sdc)
 TOP_CONFIG := flow/scp_top/config.mk
 TOP_ORFS_RESULTS := $(TOP)/orfs/results/asap7/scp_top/base
+TOP_ORFS_REPORTS := $(TOP)/orfs/reports/asap7/scp_top/base
 TOP_MEMORY_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # Partition views
@@ -95,7 +96,7 @@ $(TOP)/stamps/route: $(TOP)/keys/route $(TOP)/stamps/cts
 	@$(TOP_ORFS) do-5_1_grt do-5_2_route > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
 	@grep -h "overflow\|Total wire length\|Number of violations" $(TOP)/route.log | tail -6
 	@grep -h "^port_balance: round" $(TOP)/route.log | tail -5
-	@python3 flow/scripts/best_round.py $(TOP)/orfs/reports/asap7/scp_top/base/port_balance.txt --results $(TOP_ORFS_RESULTS) \
+	@python3 flow/scripts/best_round.py $(TOP_ORFS_REPORTS)/port_balance.txt --results $(TOP_ORFS_RESULTS) \
 	  | tee -a $(TOP)/route.log | tail -1; test $${PIPESTATUS[0]} -eq 0
 	@$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc >> $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }
 	@rm -f $(TOP_ORFS_RESULTS)/balance/*.odb $(TOP_ORFS_RESULTS)/balance/*.def $(TOP_ORFS_RESULTS)/balance/*.spef

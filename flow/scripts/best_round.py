@@ -17,7 +17,12 @@ def main():
 
     # Read the worst slack of every view in every round
     rounds = {}
-    for line in open(arguments.report):
+    try:
+        lines = open(arguments.report).read().splitlines()
+    except OSError as error:
+        print(f"best_round: {error}")
+        return 1
+    for line in lines:
         match = ROUND.match(line.strip())
         if not match:
             print(f"best_round: unparsed line in {arguments.report}: {line.strip()}")
@@ -45,7 +50,11 @@ def main():
     # the balance early, so the best round's database is copied even then.
     source = f"{arguments.results}/balance/round{best}.odb"
     target = f"{arguments.results}/5_2_route.odb"
-    shutil.copyfile(source, target)
+    try:
+        shutil.copyfile(source, target)
+    except OSError as error:
+        print(f"best_round: {error}")
+        return 1
     print(f"best_round: keeping round {best} of {last} ({scores[best]:.2f} ps against {scores[last]:.2f}), {source}")
     return 0
 
