@@ -19,8 +19,8 @@ command stops (see [partition sign-off, fifth run](runs/port-signoff-5.rst)).
 The top is built at commit 0bc9670, with its clock tree's levels on rows
 of their own and the best round of its fabric port balance (see
 [top: repeatable build, clock trunk rows](runs/top-trunk.rst)); the later
-commits change only the balance's path for a round that does not
-extract, which this layout does not take, and a rebuild at commit b2d277a
+commits change only how the balance ends on a round that does not
+extract or on a missing file, which this layout does not meet, and a rebuild at commit b2d277a
 gave the same reports. On it the
 sign-off command's slack check misses by -2.0 ps of setup at SS and -3.2
 ps of hold at FF; no whole sign-off run of the top has been made on this
