@@ -320,11 +320,15 @@ are read through ``stat_addr`` and ``stat_data``.
 
 A map entry that is written while its tributary has no chunk staged takes
 effect at the second core edge after the write is taken. A chunk of that
-tributary that reaches the staging write before then waits there, and holds
-back the port's chunks behind it. A map entry that is written while its tributary
-has chunks staged is held: the port stops taking new chunks of that
-tributary, the staged ones leave under the old entry, and the new entry takes
-effect in the cycle after the last of them has been read from staging.
+tributary that the staging write takes on the edge that takes the map
+write (its data reaches the staging memory on the next edge) keeps the old
+entry, and if it is staged, the write is then held as below. Later chunks
+of that tributary wait at the staging write for the new entry, and hold
+back the port's chunks behind them. A map entry that is written while its
+tributary has chunks staged is held: the port stops taking new chunks of
+that tributary, the staged ones leave under the old entry, and the new
+entry takes effect in the cycle after the last of them has been read from
+staging.
 ``cfg_ready`` is low while a write is held, so at most one write waits.
 Chunks of a tributary whose entry is not valid are discarded at the staging
 write and counted in ``stat_chunk_drops``.
