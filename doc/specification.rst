@@ -340,6 +340,12 @@ Budgets
      - every such port is driven by or drives a flip-flop, so the top keeps
        the macro access time or its own wire and the partition its
        clock-to-output or setup
+   * - core reset into a partition
+     - one core cycle, 740.7 ps, at SS
+     - 540.7 ps from the ``core_rst_n`` pin to the partition pin and 200 ps
+       inside to the farthest reset synchronizer; the top holds its part by
+       a maximum delay, since a partition's timing view carries no bound on
+       that pin
    * - core clock insertion
      - 650 ps, skew 120 ps, flat
      - about 30 ps root mux, 330 ps trunk and H-tree, at most 230 ps inside

@@ -258,6 +258,16 @@ set_output_delay -clock $async_clock 0 $async_out
 
 # Bound the asynchronous inputs by one core cycle of wire and buffering.
 set_max_delay -ignore_clock_latency $core_period -from $async_in
+# Bound core_rst_n to the partition pins by one core cycle less the
+# 200 ps that a partition's own reset wiring takes, so that the whole path
+# to its farthest reset synchronizer keeps the cycle. Without it the far
+# partitions got the net buffered for slew alone. Flat timing, where the
+# partitions are hierarchical, times the whole path and leaves it out.
+set port_reset_share 200.0
+if {![get_property [lindex [get_cells u_port0] 0] is_hierarchical]} {
+    set_max_delay -ignore_clock_latency [expr {$core_period - $port_reset_share}] \
+        -from [get_ports core_rst_n] -to [get_pins u_port*/core_rst_n]
+}
 # Skip hold on the asynchronous inputs, which their synchronizers absorb.
 set_false_path -hold -from $async_in
 # Bound the rate select on its way to the framer by one core cycle.
