@@ -2,6 +2,7 @@
 """Port balance ECO plan"""
 import argparse
 import collections
+import fnmatch
 import gzip
 import re
 import sys
@@ -16,6 +17,10 @@ parser.add_argument("--hold-target", type=float, required=True)
 parser.add_argument("--bound", type=float, required=True, help="slack bound of the path lists (ps)")
 parser.add_argument("--candidates", help="write the pins that may take a delay cell, and stop")
 parser.add_argument("--pin-setup", nargs="*", default=[], help="slow-corner slack through each candidate pin")
+parser.add_argument("--trim-ends", nargs="*", default=[], help="endpoints whose hold buffers come off down to --trim-hold")
+parser.add_argument("--trim-hold", type=float, default=0.0)
+parser.add_argument("--force-ends", type=int, default=0, help="at most this many ends short of setup get whole fast paths")
+parser.add_argument("--resize-hold", action="store_true", help="let hold cells of the same width replace hold buffers")
 parser.add_argument("--out")
 args = parser.parse_args()
 
@@ -122,6 +127,25 @@ def swap(cell, new):
     master[cell] = new
 
 
+# Take hold buffers off the framer inputs down to the trim target
+# The top times the framer from the line clock at the die pin and flat
+# timing from the partition registers' mean arrival, so each hold buffer
+# past what the top needs comes off the flat setup of these paths.
+removed = set()
+for key in sorted(hold_slack):
+    if not any(fnmatch.fnmatchcase(key[1], pattern) for pattern in args.trim_ends):
+        continue
+    for cell, pin in hold_path[key]:
+        if not cell or not cell.startswith("hold") or cell in removed or not re.match(r"^(BUF|HB)", master[cell]):
+            continue
+        if all(hold_slack[other] - delay >= args.trim_hold for other, delay in hold_delay[cell].items()):
+            removed.add(cell)
+            for other, delay in hold_delay[cell].items():
+                hold_slack[other] -= delay
+            for other, delay in setup_delay[cell].items():
+                setup_slack[other] += delay
+trimmed = len(removed)
+
 REGISTER = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)")
 FASTER = {"R": ["L", "SL"], "L": ["SL"], "SL": []}
 SLOWER = {"SL": ["L", "R"], "L": ["R"], "R": []}
@@ -145,35 +169,7 @@ def slower(kind):
     return thresholds(kind, SLOWER)
 
 
-# Swap thresholds on paths short of setup
-# A cell gets a faster threshold only where every hold path through it
-# keeps the hold target.
-for key in sorted(setup_slack, key=setup_slack.get):
-    for cell in sorted(set(setup_path[key]), key=lambda cell: -setup_delay[cell].get(key, 0)):
-        if setup_slack[key] >= SETUP:
-            break
-        for new in faster(master[cell]):
-            if all(hold_slack[other] + change >= HOLD for other, change in effect(cell, new)[1].items()):
-                swap(cell, new)
-                break
-
-# Take a hold buffer off each path still short of setup
-# The hold that it gave is restored at the loads that need it, in the
-# next round, by a delay cell on that load alone.
-removed = set()
-for key, slack in sorted(setup_slack.items(), key=lambda item: item[1]):
-    if slack >= SETUP:
-        continue
-    buffers = [cell for cell in setup_path[key] if cell.startswith("hold") and cell not in removed]
-    if buffers:
-        removed.add(max(buffers, key=lambda cell: setup_delay[cell].get(key, 0)))
-
-
-# Put a delay cell on the short branch of each path short of hold
-# The cell goes on the input pin of the path, from the endpoint back,
-# with the most setup in hand at the slow corner over every listed setup
-# path through that pin, and is the smallest whose fast delay covers the
-# shortfall at the least cost in setup.
+# Read the slow corner's slack through each candidate pin
 through = {}
 for name in args.pin_setup:
     with open(name) as handle:
@@ -196,6 +192,61 @@ def room(pin):
     return min(listed + [BOUND - loss])
 
 
+def coverable(key, shortfall):
+    """True where some pin of the hold path can take a delay cell for the shortfall."""
+    pins = [pin for cell, pin in hold_path[key] if "/" in pin and "/CLK" not in pin]
+    cells = [cell for cell in DELAY_CELLS if fast[cell] >= 1.2 * shortfall]
+    return any(1.2 * slow[cell] <= room(pin) - SETUP for pin in pins for cell in cells)
+
+
+# Swap thresholds on paths short of setup
+# A cell gets a faster threshold where every hold path through it keeps
+# the hold target, or else where each hold path that would fall short can
+# take a delay cell on a pin with setup to spare, which the hold step then
+# places. The second case serves the plane slices' input controls, whose
+# setup and hold paths share their first cells.
+for key in sorted(setup_slack, key=setup_slack.get):
+    for cell in sorted(set(setup_path[key]), key=lambda cell: -setup_delay[cell].get(key, 0)):
+        if setup_slack[key] >= SETUP:
+            break
+        for new in faster(master[cell]):
+            after = {other: hold_slack[other] + change for other, change in effect(cell, new)[1].items()}
+            if all(slack >= HOLD or coverable(other, HOLD - slack) for other, slack in after.items()):
+                swap(cell, new)
+                break
+
+# Speed up the whole of a path that is still short of setup
+# Where only a few path ends are left, every cell of such a path takes its
+# fastest threshold, whose delay falls more at SS than at FF, and the hold
+# paths that this leaves short get delay cells on pins that the swaps gave
+# setup to spare, in this round where they fit and in the next otherwise.
+# The hold step leaves these cells alone.
+short = [key for key, slack in setup_slack.items() if slack < SETUP]
+forced = set()
+if len(short) <= args.force_ends:
+    for key in short:
+        for cell in set(setup_path[key]):
+            fastest = faster(master[cell])
+            if fastest:
+                swap(cell, fastest[-1])
+            forced.add(cell)
+
+# Take a hold buffer off each path still short of setup
+# The hold that it gave is restored at the loads that need it, in the
+# next round, by a delay cell on that load alone.
+for key, slack in sorted(setup_slack.items(), key=lambda item: item[1]):
+    if slack >= SETUP:
+        continue
+    buffers = [cell for cell in setup_path[key] if cell.startswith("hold") and cell not in removed]
+    if buffers:
+        removed.add(max(buffers, key=lambda cell: setup_delay[cell].get(key, 0)))
+
+
+# Put a delay cell on the short branch of each path short of hold
+# The cell goes on the input pin of the path, from the endpoint back,
+# with the most setup in hand at the slow corner over every listed setup
+# path through that pin, and is the smallest whose fast delay covers the
+# shortfall at the least cost in setup.
 if args.candidates:
     with open(args.candidates, "w") as handle:
         pins = {pin for key, slack in hold_slack.items() if slack < HOLD + 5 for cell, pin in hold_path[key] if "/" in pin}
@@ -213,7 +264,7 @@ for key in sorted(hold_slack, key=hold_slack.get):
     if not candidates:
         continue
     pin = max(candidates, key=room)
-    fitting = [cell for cell in DELAY_CELLS if 1.3 * slow[cell] <= room(pin) - SETUP]
+    fitting = [cell for cell in DELAY_CELLS if 1.2 * slow[cell] <= room(pin) - SETUP]
     if not fitting:
         continue
     covering = [cell for cell in fitting if fast[cell] >= 1.2 * shortfall]
@@ -224,14 +275,14 @@ for key in sorted(hold_slack, key=hold_slack.get):
     for other in pin_hold[pin]:
         hold_slack[other] += fast[delayed[pin]]
     for other in pin_setup[pin]:
-        setup_slack[other] -= 1.3 * slow[delayed[pin]]
+        setup_slack[other] -= 1.2 * slow[delayed[pin]]
     for end in {end for view, end in pin_hold[pin]}:
-        unlisted_loss[end] += 1.3 * slow[delayed[pin]]
+        unlisted_loss[end] += 1.2 * slow[delayed[pin]]
 
 # Swap thresholds on paths still short of hold
 for key in sorted(hold_slack, key=hold_slack.get):
     cells = {cell for cell, pin in hold_path[key] if cell}
-    for cell in sorted(cells, key=lambda cell: -hold_delay[cell].get(key, 0)):
+    for cell in sorted(cells - forced, key=lambda cell: -hold_delay[cell].get(key, 0)):
         if hold_slack[key] >= HOLD:
             break
         for new in slower(master[cell]):
@@ -241,16 +292,51 @@ for key in sorted(hold_slack, key=hold_slack.get):
                 swap(cell, new)
                 break
 
+# Put a hold cell of the same width in place of a hold buffer
+# Only in the last round, on each path still short of hold: a hold cell
+# drives less than the buffer it replaces, so its cost in setup is taken
+# at 1.5 times the light-load figure, and its nets are routed again.
+SAME_WIDTH = {"BUFx2": "HB2xp67", "BUFx3": "HB3xp67", "BUFx4": "HB4xp67"}
+resized = set()
+if args.resize_hold:
+    for key in sorted(hold_slack, key=hold_slack.get):
+        shortfall = HOLD - hold_slack[key]
+        if shortfall <= 0:
+            continue
+        options = []
+        for cell, pin in hold_path[key]:
+            if not cell or not cell.startswith("hold") or cell in removed or cell in resized:
+                continue
+            match = VT.match(master[cell])
+            if not match or match.group(1).split("_")[0] not in SAME_WIDTH:
+                continue
+            for flavour in ("SL", "L", "R"):
+                new = f"{SAME_WIDTH[match.group(1).split('_')[0]]}_ASAP7_75t_{flavour}"
+                gain = fast[new] - fast[master[cell]]
+                cost = 1.5 * (slow[new] - slow[master[cell]])
+                if gain >= 1.2 * shortfall and all(setup_slack[other] - cost >= SETUP for other in setup_delay[cell]):
+                    options.append((cost, cell, new, gain))
+        if options:
+            cost, cell, new, gain = min(options)
+            for other in hold_delay[cell]:
+                hold_slack[other] += gain
+            for other in setup_delay[cell]:
+                setup_slack[other] -= cost
+            master[cell] = new
+            resized.add(cell)
+
 # Write the plan
-swaps = {cell: kind for cell, kind in master.items() if kind != first[cell] and cell not in removed}
+swaps = {cell: kind for cell, kind in master.items() if kind != first[cell] and cell not in removed and cell not in resized}
 with open(args.out, "w") as handle:
     for cell in sorted(swaps):
         handle.write(f"swap {cell} {swaps[cell]}\n")
+    for cell in sorted(resized):
+        handle.write(f"resize {cell} {master[cell]}\n")
     for cell in sorted(removed):
         handle.write(f"remove {cell}\n")
     for pin in sorted(delayed):
         handle.write(f"delay {pin} {delayed[pin]}\n")
 left_setup = sum(1 for slack in setup_slack.values() if slack < SETUP)
 left_hold = sum(1 for slack in hold_slack.values() if slack < HOLD)
-print(f"port_balance: {len(swaps)} threshold swaps, {len(removed)} hold buffers off, {len(delayed)} delay cells;"
+print(f"port_balance: {len(swaps)} threshold swaps, {len(resized)} hold cells in place of buffers, {len(removed)} hold buffers off ({trimmed} on trimmed ends), {len(delayed)} delay cells;"
       f" estimated after the plan: {left_setup} setup and {left_hold} hold path ends short")

@@ -96,11 +96,25 @@ export ECO_TRIM_SETUP = 10
 export ECO_TRIM_HOLD = 10
 # The fabric inputs are then timed in two extractions, the flow's own and
 # one with the kit's rules alone, which read the wide clock trunk at
-# minimum width as sign-off does, and mended in five rounds by threshold
-# swaps and delay cells, to 3 ps past zero in each.
-export BALANCE_ROUNDS = 5
+# minimum width as sign-off does, and mended in eight rounds by threshold
+# swaps and delay cells, to 3 ps past zero in each. Register paths under
+# 10 ps of setup join the slow lists, since the status copies between the
+# plane slices hang on different taps of the trunk too.
+export BALANCE_ROUNDS = 8
 export BALANCE_SETUP_MARGIN = 3
 export BALANCE_HOLD_MARGIN = 3
+export BALANCE_CORE_BOUND = 10
+# Once at most ten path ends are short of setup, each such path takes the
+# fastest threshold throughout and its hold paths get delay cells, since
+# the plane slices' input controls share their first cells between short
+# setup and hold paths.
+export BALANCE_FORCE_ENDS = 10
+# The framer's fr*_out_ready inputs keep 8 ps of hold at FF and no more:
+# flat timing counts their budget from the partition registers' mean
+# arrival, so every further hold buffer comes off its setup at SS.
+export BALANCE_TRIM_PORTS = fr*_out_ready
+export BALANCE_TRIM_ENDS = u_port*/fr_out_ready
+export BALANCE_TRIM_HOLD = 8
 
 # Reports
 export SKIP_REPORT_METRICS = 1

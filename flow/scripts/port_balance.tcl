@@ -7,7 +7,10 @@
 # times the fabric ports in both extractions, at SS for setup and at FF
 # for hold, in sessions of their own, and mends the misses with threshold
 # swaps, which leave the wires as they are, and with delay cells on
-# single loads.
+# single loads. Register paths close to setup at SS join the slow lists,
+# and the framer inputs named for trimming lose hold buffers down to their
+# own target. The last round also puts hold cells of the same width in
+# place of hold buffers on the paths still short of hold.
 set ::balance_dir $::env(RESULTS_DIR)/balance
 file mkdir $::balance_dir
 set ::balance_scripts [file dirname [file normalize [info script]]]
@@ -17,6 +20,7 @@ set ::balance_setup $::env(BALANCE_SETUP_MARGIN)
 set ::balance_hold $::env(BALANCE_HOLD_MARGIN)
 set ::balance_views {
     rules_slow_200g  rules slow 200g  max
+    rules_fast_200g  rules fast 200g  min
     rules_fast_100g  rules fast 100g  min
     rules_fast_shift rules fast shift min
     flow_slow_200g   flow  slow 200g  max
@@ -47,9 +51,10 @@ proc time_ports {round} {
         -exit $balance_scripts/signoff_extract.tcl > rules$round.log 2>&1 || exit 1"
     foreach {view spef corner mode delay} $balance_views {
         set libs [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+        set core [expr {$delay eq "max" ? "BALANCE_CORE_BOUND=$::env(BALANCE_CORE_BOUND)" : ""}]
         puts $script "BALANCE_LIBS='$libs' BALANCE_DB=round$round.odb BALANCE_SPEF=$spef$round.spef\
-            BALANCE_SDC=$balance_root/constraints/scp_top/scp_top_$mode.sdc BALANCE_DELAY=$delay\
-            BALANCE_BOUND=$balance_bound BALANCE_PORTS='fab*_in_* fab*_out_ready stat_addr*'\
+            BALANCE_SDC=$balance_root/constraints/scp_top/scp_top_$mode.sdc BALANCE_DELAY=$delay $core\
+            BALANCE_BOUND=$balance_bound BALANCE_PORTS='fab*_in_* fab*_out_ready stat_addr* $::env(BALANCE_TRIM_PORTS)'\
             BALANCE_OUTPUTS='fab*_out_data* fab*_out_valid fab*_in_ready stat_data*' BALANCE_OUT=${view}_$round.txt\
             [info nameofexecutable] -no_splash -threads 2 -exit $balance_scripts/port_paths.tcl > ${view}_$round.log 2>&1 &"
     }
@@ -80,7 +85,7 @@ proc time_ports {round} {
 }
 
 # Plan and apply one round
-proc mend_ports {round} {
+proc mend_ports {round last} {
     global balance_dir balance_scripts balance_root balance_bound balance_setup balance_hold balance_views
     set setup {}
     set hold {}
@@ -89,7 +94,9 @@ proc mend_ports {round} {
     }
     set plan [list python3 $balance_root/scripts/port_balance.py --setup {*}$setup --hold {*}$hold \
         --slow-libs {*}$::env(SLOW_LIB_FILES) --fast-libs {*}$::env(FAST_LIB_FILES) \
-        --setup-target $balance_setup --hold-target $balance_hold --bound $balance_bound]
+        --setup-target $balance_setup --hold-target $balance_hold --bound $balance_bound \
+        --trim-ends {*}$::env(BALANCE_TRIM_ENDS) --trim-hold $::env(BALANCE_TRIM_HOLD) \
+        --force-ends $::env(BALANCE_FORCE_ENDS) {*}[expr {$last ? "--resize-hold" : ""}]]
 
     # Time the slow corner through each pin that may take a delay cell
     # A delay on a short branch moves every setup path through its pin,
@@ -110,19 +117,50 @@ proc mend_ports {round} {
     puts [exec {*}$plan --pin-setup $balance_dir/rules_pins_$round.txt $balance_dir/flow_pins_$round.txt \
         --out $balance_dir/plan$round.txt]
 
-    # Swap thresholds in place and take hold buffers off
+    # Swap thresholds in place
+    # The swaps go in ahead of the incremental routing session, which
+    # would take the wires off every net whose pins it sees change. A
+    # threshold twin has the same footprint and pins, so the wires stay.
     set block [ord::get_db_block]
     set handle [open $balance_dir/plan$round.txt]
-    set moved 0
-    global_route -start_incremental
-    while {[gets $handle line] >= 0} {
+    set steps [lsearch -all -inline -not -exact [split [read $handle] \n] {}]
+    close $handle
+    foreach line $steps {
         lassign $line action name kind
+        if {$action ne "swap"} continue
+        set inst [$block findInst $name]
+        set new [[ord::get_db] findMaster $kind]
+        if {$inst eq "NULL" || $new eq "NULL"} { error "port_balance: cannot swap $name to $kind" }
+        $inst swapMaster $new
+    }
+
+    # Put hold cells in place, take hold buffers off and add delay cells
+    set moved 0
+    set locked {}
+    global_route -start_incremental
+    foreach line $steps {
+        lassign $line action name kind
+        # Lock every placed cell ahead of the first delay cell, so that
+        # legalization moves only the new cells. Moved clock buffers had
+        # shifted whole plane slices' clocks by 3 ps and undone the round.
+        if {$action eq "delay" && ![llength $locked]} {
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+            }
+        }
         switch $action {
-            swap {
+            swap {}
+            resize {
+                # The hold cell has its pins elsewhere, so its nets are
+                # routed again.
                 set inst [$block findInst $name]
                 set new [[ord::get_db] findMaster $kind]
-                if {$inst eq "NULL" || $new eq "NULL"} { error "port_balance: cannot swap $name to $kind" }
+                if {$inst eq "NULL" || $new eq "NULL"} { error "port_balance: cannot resize $name to $kind" }
                 $inst swapMaster $new
+                incr moved
             }
             remove {
                 remove_buffers [list $name]
@@ -140,11 +178,13 @@ proc mend_ports {round} {
             default { error "port_balance: unknown step in plan$round.txt: $line" }
         }
     }
-    close $handle
 
     # Place and route what moved
     if {$moved} {
         detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
     global_route -end_incremental
     if {$moved} {
@@ -157,7 +197,7 @@ file delete $::env(REPORTS_DIR)/port_balance.txt
 set balance_rounds $::env(BALANCE_ROUNDS)
 for {set round 1} {$round <= $balance_rounds} {incr round} {
     if {![time_ports $round]} break
-    mend_ports $round
+    mend_ports $round [expr {$round == $balance_rounds}]
 }
 if {$round > $balance_rounds} {
     time_ports $round

@@ -24,6 +24,22 @@ if {[info exists ::env(BALANCE_OUTPUTS)]} {
     lappend ends {*}[find_timing_paths -to $outputs -path_delay $::env(BALANCE_DELAY) -slack_max $::env(BALANCE_BOUND) \
         -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 }
+# Add the worst register paths under their own bound
+# Status copies between plane slices cross the die on the trunk's taps, so
+# the sign-off extraction moves their setup as it moves the fabric ports'.
+if {[info exists ::env(BALANCE_CORE_BOUND)]} {
+    set listed {}
+    foreach end $ends {
+        dict set listed [get_full_name [get_property $end endpoint]] 1
+    }
+    foreach end [find_timing_paths -path_delay $::env(BALANCE_DELAY) -slack_max $::env(BALANCE_CORE_BOUND) \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {![dict exists $listed [get_full_name [get_property $end endpoint]]]} {
+            lappend ends $end
+        }
+    }
+}
+
 foreach end $ends {
     set line "[get_full_name [get_property $end endpoint]] [format %.2f [get_property $end slack]]"
     set previous ""
