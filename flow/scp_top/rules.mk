@@ -89,8 +89,8 @@ $(TOP)/stamps/cts: $(TOP)/keys/cts $(TOP)/stamps/place
 
 # Route globally, then in detail, keep the best round of the fabric port
 # balance, and fill the rows
-# The balance does not converge: each round's new routes move the other
-# fabric paths by a few ps, so a later round can be worse than an earlier.
+# A later round of the balance can be worse than an earlier one, as the
+# last round's hold cells trade setup for hold, so the best is kept.
 $(TOP)/stamps/route: $(TOP)/keys/route $(TOP)/stamps/cts
 	@echo "routing: scp_top"
 	@$(TOP_ORFS) do-5_1_grt do-5_2_route > $(TOP)/route.log 2>&1 || { tail -30 $(TOP)/route.log; exit 1; }

@@ -6,6 +6,7 @@ import re
 import shutil
 import sys
 
+HOLD_BIAS = 1.5
 ROUND = re.compile(r"^port_balance: round (\d+) (\S+) +worst +(>?-?[0-9.]+) ps, (\d+) endpoints below 0$")
 
 
@@ -39,7 +40,11 @@ def main():
         return 1
 
     # Score each round by its worst view, and keep the latest of the best
-    scores = {number: min(found.values()) for number, found in rounds.items()}
+    # Sign-off read the plane 0 inputs' hold about 1.4 ps worse than the
+    # balance's extraction with the kit's rules, and their setup 0.3 ps
+    # worse, so those hold views count with a bias.
+    scores = {number: min(slack - (HOLD_BIAS if view.startswith("rules_fast") else 0.0)
+                          for view, slack in found.items()) for number, found in rounds.items()}
     for number in sorted(scores):
         print(f"best_round: round {number} worst {scores[number]:.2f} ps")
     last = max(rounds)
