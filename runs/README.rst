@@ -359,3 +359,23 @@ commit of its inputs.
      - 0
      - 248,794.6
      - 197,666
+   * - `Top: core reset bound, balance build F <top-balance.rst>`_
+     - top
+     - routed; sign-off slack, parasitics, corners, electrical alone: hold misses on 7 plane 0 inputs; not kept
+     - +2.7
+     - 0
+     - -0.5 (FF)
+     - 0
+     - 0
+     - 248,589.9
+     - 195,306
+   * - `Top: core reset bound, balance build H <top-balance.rst>`_
+     - top
+     - layout of 47bebff; sign-off slack, parasitics, corners, electrical alone: all pass
+     - +0.6
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 248,589.9
+     - 195,306
