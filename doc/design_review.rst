@@ -116,8 +116,8 @@ First review
        at SS, passing (run record Top clock trunk). With every level on
        one row a clean build gave 650.8 ps, since one branch was routed
        round the buffers on its row; with the levels on rows of their own,
-       634.9 ps with 68.6 ps of skew (run record Top: repeatable build,
-       clock trunk rows and the best balance round).
+       628.4 ps with 63.8 ps of skew on the top of commit 47bebff (run
+       record Top: core reset bound and a converging fabric port balance).
    * - R11
      - A padded trunk makes the west branch drift from the east one across
        corners, beyond the port skew window.
@@ -128,8 +128,8 @@ First review
        routed top (``make check-clocks``): the 6,972 fabric registers lie
        within 19.0 ps below and 15.1 ps above their mean at SS, and
        13.2 ps below and 11.0 ps above at FF; on the top of commit
-       0bc9670, 16.3 ps below and 31.5 ps above at SS and 14.5 ps below
-       and 23.3 ps above at FF; sign-off ``clocks`` at the top not yet run.
+       47bebff, 14.9 ps below and 27.2 ps above at SS and 12.4 ps below
+       and 21.8 ps above at FF; sign-off ``clocks`` at the top not yet run.
    * - R12
      - The planned 100 x 80 um partition cannot hold the flip-flops and
        logic at 60%.

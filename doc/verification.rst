@@ -123,3 +123,9 @@ written in the same cycle, and the partition never does that (Interface,
 sections Partition ports and Conflicts). No port can therefore show the
 fault in a zero-delay simulation. It changes only where the write falls
 within the cycle, which timing analysis of the macro's write pins sees.
+
+The plane slice's input buffer prepares its next count for the case in
+which no cell is taken, and compares it with 2 to prepare ``ready``. That
+count reaches 3 only if the buffer is popped while it is empty, which the
+plane slice never does, so bit 0 of it held at 0 changes no port. The
+bench cannot show that fault either.

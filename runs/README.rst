@@ -379,3 +379,13 @@ commit of its inputs.
      - 0
      - 248,589.9
      - 195,306
+   * - `Top sign-off in groups <top-signoff-6.rst>`_
+     - top
+     - layout of 47bebff; timing, design, bench, RTL, coverage and mutant checks pass; layout group partly reported; audits not run
+     - +0.6
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 248,589.9
+     - 195,306

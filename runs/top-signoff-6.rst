@@ -1,0 +1,77 @@
+Top sign-off in groups, layout of commit 47bebff
+================================================
+
+No whole sign-off run of the top fits a working session. Its clock,
+constraint and exception checks read one audit session a mode, each of
+which traces the top's 9,028 ports twice at about 110 ports a minute
+(record `Top sign-off, fifth whole run <top-signoff-5.rst>`_), and the
+command lets its OpenROAD sessions run beside each other only while its
+memory estimate fits the machine: 60 bytes of its own and 22 bytes a
+session for each byte of the routed database (387 MB), against 80% of the
+machine's memory. For this top that is about 23 GB of its own and 8.5 GB
+a session, so two sessions run side by side, and the three audits, of
+about three hours each, come after the timing sessions: about eight hours
+in all. The checks were therefore run in three
+groups on the layout of commit 47bebff, each with its own output folder,
+and the four audit-bound checks were not run.
+
+Timing
+------
+
+``signoff run signoff/scp_top.toml --only parasitics,slack,corners,electrical -j 4``
+(see `Top: core reset bound and a converging fabric port balance
+<top-balance.rst>`_ for the paths):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 1852 s
+   PASS  electrical   19 of 19 items passed, 1854 s
+   FAIL  slack        66 of 67 items passed, 1861 s
+           fail pending/*: nothing fails under the pending row scp_top:slack: remove the row
+   PASS  corners      14 of 14 items passed, 1861 s
+   figures: period_ns=0.7407 setup_slack_ns=0.000581 hold_slack_ns=0.00158
+
+The one failed item was the pending row of the old slack misses, which
+was then removed.
+
+Design, bench and RTL
+---------------------
+
+``signoff run signoff/scp_top.toml --only lock,design,bench,coverage,mutants,size,rtl,structure,frozen,rebuilt,goals,faults -j 6``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  design       14 of 14 items passed, 47 s
+   PASS  structure    6 of 6 items passed, 66 s
+   PASS  rtl          6 of 6 items passed, 3547 s
+   PASS  bench        32 of 32 items passed, 3561 s
+   PASS  coverage     3 of 3 items passed, 3579 s
+   PASS  mutants      3 of 3 items passed, 6413 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   figures: bench_port_gbps=216.49 bench_fanin_gbps=212.82 synth_cells=80436
+
+Layout
+------
+
+``signoff run signoff/scp_top.toml --only gatesim,equiv,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,levels,record -j 8``,
+started after the timing group. The checks that had reported when this
+record was written:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 203 s
+   PASS  placement    4 of 4 items passed, 396 s
+
+The gate-level, crossing, macro, grid, routing, power, IR drop, DRC,
+LVS, levels and record checks had not reported then.
+
+Not run on this layout: ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` (the audit sessions), which stand in the pending list as a
+limit of the command, with the project's own clock check and the early
+sign-off run in CI standing in.

@@ -16,40 +16,40 @@ is built from the RTL of commit bd3c237 with the constraints of commit
 0d5e4a2, and its whole sign-off run on that layout gave SIGNOFF OPEN:
 every check passed but the mutant check, which a listed fault of the
 command stops (see [partition sign-off, fifth run](runs/port-signoff-5.rst)).
-The top is built at commit 0bc9670, with its clock tree's levels on rows
-of their own and the best round of its fabric port balance (see
-[top: repeatable build, clock trunk rows](runs/top-trunk.rst)); the later
-commits change only how the balance ends on a round that does not
-extract or on a missing file, which this layout does not meet, and a rebuild at commit b2d277a
-gave the same reports. On it the
-sign-off command's slack check misses by -2.0 ps of setup at SS and -3.2
-ps of hold at FF; no whole sign-off run of the top has been made on this
-layout. The table gives each target against its measured figure and the
-run that made it. Unless a row says otherwise, the figures and the
-pictures come from these two layouts.
+The top is built at commit 47bebff, with a bound on the core reset into
+the partitions and a fabric port balance that converges on the sign-off
+extraction (see [top: core reset bound and port balance](runs/top-balance.rst)).
+On it the sign-off command's slack check passes in every mode and corner
+(+0.6 ps setup at SS, +1.6 ps hold at FF). No whole sign-off run of the
+top has been made: its clock, constraint and exception checks read audit
+sessions of about three hours a mode, which no working session can hold
+beside the others, so the top's checks were run in groups on this layout
+(see the Status below). The table gives each target against its measured
+figure and the run that made it. Unless a row says otherwise, the figures
+and the pictures come from these two layouts.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock setup, partition | 740.7 ps at SS, 0.63 V, 100 C, 5% OCV | +26.6 ps in every mode (sign-off slack check) | [partition sign-off, fifth run](runs/port-signoff-5.rst) |
-| core clock setup, top | as above | -2.0 ps on 45 endpoints, a status copy between planes (sign-off slack check, missed, listed; the flow's own report reads +18.0 ps) | [top trunk rows](runs/top-trunk.rst) |
-| hold | 10 ps uncertainty, SS and FF | partition: +5.0 ps at FF (sign-off); top: -3.2 ps at FF on 93 fabric inputs (sign-off, missed, listed; +13.1 ps at FF in the flow's report) | [partition sign-off, fifth run](runs/port-signoff-5.rst), [top trunk rows](runs/top-trunk.rst) |
-| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -65.7 to -68.5 ps, asynchronous -114.9 ps and shift path delay -72.0 ps (the core reset into partition 7); core_clk setup met (+18.0 ps); hold met at FF (+6.0 ps, shift +5.9 ps) | `make check-flat-timing` |
-| throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.5 Gb/s lowest port (top bench, 32 of 32 runs pass with the new tests) | bench check, `test=workload`, `--only lock,design,bench` at commit 3581d47 |
+| core clock setup, top | as above | +0.6 ps in every mode (sign-off slack check; the flow's own report reads +18.5 ps) | [top: core reset bound and port balance](runs/top-balance.rst) |
+| hold | 10 ps uncertainty, SS and FF | partition: +5.0 ps at FF (sign-off); top: +1.6 ps at FF (sign-off) | [partition sign-off, fifth run](runs/port-signoff-5.rst), [top: core reset bound and port balance](runs/top-balance.rst) |
+| flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -37.5 to -39.2 ps (the framer's fr*_out_ready into the partitions' fr_out registers; -52.7 ps before); asynchronous met (+53.0 ps), shift path delay met (+177.4 ps), core_clk setup met (+13.5 ps); hold met at FF (+6.0 ps, shift +5.9 ps) | `make check-flat-timing` |
+| throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.49 Gb/s lowest port (top bench, 32 of 32 runs pass) | bench check, `test=workload`; the top's at commit 47bebff |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
 | partition cells | about 32,000 | 87,324 synthesized, 100,683 routed | `make scp_port-routed-report` |
-| top cells | about 35,000 | 197,666 routed (80,340 without buffers and ties) | `make scp_top-routed-report` |
+| top cells | about 35,000 | 195,306 routed (80,480 without buffers and ties) | `make scp_top-routed-report` |
 | die | about 4:1 | 1,270.08 x 317.52 um (4.0:1), fixed at RTL freeze | [RTL freeze](runs/rtl-freeze.rst) |
 | partition starting utilization | 60% | 59.9% (147.096 x 170.1 um, fixed at RTL freeze) | `make scp_port-floorplan` |
 | channels between partitions | 12 um or less | 11.88 um | [top route](runs/top-route.rst) |
-| core clock insertion, skew, flat | 650 ps, 120 ps | 634.9 ps, skew 68.6 ps, flat at SS | `make check-clocks` |
+| core clock insertion, skew, flat | 650 ps, 120 ps | 628.4 ps, skew 63.8 ps, flat at SS | `make check-clocks` |
 | core clock insertion in a partition | 230 ps at SS (the partition's share) | 252.7 ps, spread 61.7 ps (missed, listed) | `make scp_port-routed-report` |
 | line clock insertion, skew | 400 ps, 60 ps | 231.5 ps, skew 15.2 ps, flat at SS in both mux positions | `make check-clocks` |
-| SLVT share | 25% of cells a level | 14.2% partition, 17.0% top (routed, clock network included); 118 SLVT flip-flops in the partition and 3 at the top (missed, listed) | `make check-slvt` |
+| SLVT share | 25% of cells a level | 14.2% partition, 18.2% top (routed, clock network included); 118 SLVT flip-flops in the partition and 15 at the top (missed, listed; the top had 3 on its layout before) | `make check-slvt` |
 | scan chains | full scan, every chain shifts | every flip-flop on a chain; 4 partition chains, 16 top chains: all shift a pattern through | `make check-scan-port check-scan-top` |
 | clock domain crossings | Gray pointers within the shorter period | every crossing bounded by its capture period, the pointers on core_clk by 740.7 ps, at both levels | `make check-crossing-bounds` |
-| static IR drop | 1.0% partition, 2.0% top | partition: 0.75% on the worst rail (VDD), sign-off; top: not run on this layout (0.92% on the layout of commit bed73ab) | [partition sign-off, fifth run](runs/port-signoff-5.rst), [top sign-off, fifth run](runs/top-signoff-5.rst) |
+| static IR drop | 1.0% partition, 2.0% top | partition: 0.75% on the worst rail (VDD), sign-off; top: not reported on this layout (0.92% on the layout of commit bed73ab) | [partition sign-off, fifth run](runs/port-signoff-5.rst), [top sign-off, fifth run](runs/top-signoff-5.rst) |
 | equivalence of the routed netlists | proved | both levels proved equal to their RTL | `make scp_port-equivalence-routed scp_top-equivalence-routed` |
 
 Figures that rest on the SRAM macros' typical-only timing view are
@@ -89,19 +89,23 @@ Closed:
   floorplan and scan target check, and the placed and routed slack checks.
 - `make signoff` builds both levels from an empty build folder and runs
   the sign-off command and these checks.
-- On the top layout of commit bed73ab the top's mutant check passed (27 of
-  30 and 20 of 20 caught), with the partition kept as written, since the
-  partition's own run draws its mutants.
+- The top's mutant check passes at commit 47bebff (28 of 30 and 20 of 20
+  caught), with the partition kept as written, since the partition's own
+  run draws its mutants.
 - The routed ECO takes hold buffers off paths that miss setup where FF
   hold keeps its margin without them (see
   [top hold trim](runs/top-hold-trim.rst)), and then balances the fabric
-  ports in two extractions, the flow's and one with the kit's rules alone
-  as sign-off reads the layout, by threshold swaps and delay cells, and
-  keeps the best of its rounds. On the top layout of commit bed73ab the
-  sign-off command's slack check then passed in every mode and corner
-  (+2.9 ps setup, +3.9 ps hold; see
-  [top fabric port balance](runs/top-port-balance.rst) and
-  [top sign-off, fifth run](runs/top-signoff-5.rst)).
+  ports and the register paths near setup in two extractions, the flow's
+  and one with the kit's rules alone as sign-off reads the layout, by
+  threshold swaps, delay cells and, in its last round, hold cells of a
+  buffer's width, and keeps the round that sign-off is likeliest to pass.
+  On the top layout of commit 47bebff the sign-off command's slack,
+  parasitics, corners and electrical checks pass in every mode and corner
+  (+0.6 ps setup at SS, +1.6 ps hold at FF; see
+  [top: core reset bound and port balance](runs/top-balance.rst)).
+- The top bounds core_rst_n to each partition pin by the core cycle less
+  the partition's 200 ps, and flat timing meets the core reset (+53.0 ps,
+  shift path delay +177.4 ps).
 - The top's constraints read in under three minutes a session in the
   sign-off modes, in place of 27, with every endpoint's slack unchanged
   (see [top timing sessions](runs/top-timing-sessions.rst)).
@@ -109,20 +113,17 @@ Closed:
 Open (the items the sign-off command or the project's scripts judge stand
 in `signoff/pending` with their figures):
 
-- The top's slack check: -3.2 ps of hold at FF on 93 fabric inputs and
-  -2.0 ps of setup at SS on 45 endpoints of a status copy between planes.
-  The sign-off extraction reads the clock trunk's wide wire at minimum
-  width, where the flow's own reads +18.0 ps and +13.1 ps, and the fabric
-  port balance does not converge on it (see
-  [top: repeatable build, clock trunk rows](runs/top-trunk.rst)).
-- No whole sign-off run of the top has been made on this layout. A run of
-  its other checks was stopped after 2 h 06 min with equivalence and the
-  bench (32 of 32) passed; its coverage, mutant, gate-level, DRC, LVS, IR
-  drop, placement, grid, crossing and routing checks have not reported on
-  it.
-  Its clock, constraint and exception checks read audit sessions of about
-  three hours each, so no whole run has judged them (a `tool:` row for
-  each).
+- No whole sign-off run of the top has been made on this layout. Its
+  clock, constraint and exception checks read audit sessions of about
+  three hours each, which the command runs one after another beside its
+  other sessions, so no whole run has judged them (a `tool:` row for
+  each). The other checks were run in three groups on this layout (see
+  [top sign-off in groups](runs/top-signoff-6.rst)): slack, parasitics,
+  corners and electrical pass; lock, size, design, structure, RTL, bench
+  (32 of 32), coverage, mutants and goals pass; of the layout group,
+  equivalence and placement pass, and the gate-level, crossing, macro,
+  grid, routing, power, IR drop, DRC, LVS, levels and record checks had
+  not reported when this was written.
 - The top's `levels` check, which needs a passing whole run of the
   partition on the same GDS and RTL; the partition's run is OPEN on its
   mutant check.
@@ -130,23 +131,26 @@ in `signoff/pending` with their figures):
   sign-off command simulates each partition as its RTL, and a flip-flop
   whose asynchronous clear starts asserted never sees an edge in that
   simulation (a `tool:` row). From all ones the runs pass.
-- The flat timing misses (see the table). The core reset misses by
-  -114.9 ps into partition 7: the partitions' timing views carry no bound
-  on their core_rst_n pins, so the top buffers that 1.3 mm net for slew
-  alone. A top bound on those pins met on a trial build, whose fabric
-  port balance then came out 10 ps worse, so it was not kept (see
-  [top: repeatable build, clock trunk rows](runs/top-trunk.rst)).
+- The flat timing misses of the framer's fr*_out_ready paths (see the
+  table): the top times the framer from the line clock at the die pin and
+  needs a chain of hold buffers there for its own hold check, while flat
+  timing counts the budget from the partition registers' mean arrival.
 - The partition's core_clk insertion (252.7 ps against its 230 ps share;
   the flat insertion meets 650 ps with it; see
   [partition clock insertion](runs/port-clock-reset.rst)).
-- The routed partition holds 118 SLVT flip-flops and the top 3, which the
-  plan does not allow; the flow's setup repairs put them in (see
-  [SLVT flip-flops](runs/slvt-flops.rst)).
+- The routed partition holds 118 SLVT flip-flops and the top 15 (3 on the
+  top's layout before), which the plan does not allow; the flow's setup
+  repairs put them in, at the top on fabric input registers in the routed
+  ECO (see [SLVT flip-flops](runs/slvt-flops.rst)).
 - The partition's mutant check cannot run: the sign-off command's mutant
   flow simulates a netlist that it misreads (a `tool:` row).
-- One survivor of the top's mutant draw, a macro's write clock inverted,
+- Two survivors of the top's mutant draw: a macro's write clock inverted
   cannot show at any port in a zero-delay simulation (see the
-  verification document).
+  verification document); bit 0 of a plane input buffer's idle count
+  stuck at 0 (`rtl/top/skid_buffer.sv`, `count_if_idle != 2'd2`) changes
+  the logic only at a count of 3, which a pop at a count of 0 would need
+  and the plane slice never does. That is reasoned, not proved, and no
+  test covers it.
 - Listed misses of the project's own tests: the control unit benches
   `tests/unit/control/rate_change_tb.sv` and `remap_tb.sv` fail on one
   check each ("fr_in_ready low in the first cycle after the line reset",
@@ -158,7 +162,10 @@ in `signoff/pending` with their figures):
   with the random draw of its listed seed, but another draw at seed 1 gave
   port 1 191.9 Gb/s of egress; the partition bench's core reset can fall
   on a core edge, which gives a false "cfg_ready is not low during core
-  reset" in the runs that do not avoid it.
+  reset" in the runs that do not avoid it; the comment on the control
+  unit's map hold settle says that the settle cycle lets a chunk taken
+  just before the hold be counted, while the staged flag already shows
+  that chunk in the first cycle of the hold (the frozen RTL keeps it).
 
 ## Building
 
@@ -184,9 +191,10 @@ the check names each of its misses, each stands in `signoff/pending` under
 its own key (a `*` may stand for a port), no worse than the row's figure,
 and the check reports no fault (`scripts/listed_misses.py`). The bench runs
 and the early sign-off runs go beside the layout flow, which runs one make
-step at a time. The last CI run took 3,592 s against the 30 minutes aimed
-at. `.ci/run` installs what these use and runs it. A stage reruns when the content of its inputs
-changes, not their dates.
+step at a time. The last CI run, at commit 052ed4f, took 3,815 s against
+the 30 minutes aimed at; the top's routing stage has since gone from five
+balance rounds to eight. `.ci/run` installs what these use and runs it. A
+stage reruns when the content of its inputs changes, not their dates.
 
 ## Layout of the repository
 
