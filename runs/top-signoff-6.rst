@@ -67,9 +67,19 @@ record was written:
    N/A   antenna      the kit has no antenna rules
    PASS  equiv        6 of 6 items passed, 203 s
    PASS  placement    4 of 4 items passed, 396 s
+   PASS  crossings    8 of 8 items passed, 3432 s
+   PASS  grid         7 of 7 items passed, 3551 s
+   PASS  lvs          7 of 7 items passed, 4101 s
+   OPEN  gatesim      0 of 24 items passed, 4450 s
+           fail synth/test=workload,seed=1: fails from seed1, seed2, seed3: BENCH FAIL 12 errors
+           in workload, after: 25.461 ns ERROR port 0: open before its rate was written
+           fail synth/test=fanin,seed=1: fails from seed1, seed2, seed3: BENCH FAIL 12 errors
+           in fanin, after: 29.775 ns ERROR port 0: fr_in_ready 1 fr_out_valid 0 during reset
 
-The gate-level, crossing, macro, grid, routing, power, IR drop, DRC,
-LVS, levels and record checks had not reported then.
+The gate-level runs fail as the listed fault of the command
+(``scp_top:gatesim``) describes, from the three random starts only. The
+macro, routing, power, IR drop, DRC, levels and record checks had not
+reported then, and the run ended with the working session.
 
 Not run on this layout: ``clocks``, ``sdc``, ``constrained`` and
 ``exceptions`` (the audit sessions), which stand in the pending list as a

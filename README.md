@@ -121,9 +121,10 @@ in `signoff/pending` with their figures):
   [top sign-off in groups](runs/top-signoff-6.rst)): slack, parasitics,
   corners and electrical pass; lock, size, design, structure, RTL, bench
   (32 of 32), coverage, mutants and goals pass; of the layout group,
-  equivalence and placement pass, and the gate-level, crossing, macro,
-  grid, routing, power, IR drop, DRC, LVS, levels and record checks had
-  not reported when this was written.
+  equivalence, placement, crossings, grid and LVS pass, the gate-level
+  runs fail as their `tool:` row says, and the macro, routing, power, IR
+  drop, DRC, levels and record checks had not reported when the run ended
+  with the working session.
 - The top's `levels` check, which needs a passing whole run of the
   partition on the same GDS and RTL; the partition's run is OPEN on its
   mutant check.
