@@ -115,9 +115,9 @@ in `signoff/pending` with their figures):
 
 - No whole sign-off run of the top has been made on this layout. Its
   clock, constraint and exception checks read audit sessions of about
-  three hours each, which the command runs one after another beside its
-  other sessions, so no whole run has judged them (a `tool:` row for
-  each). The other checks were run in three groups on this layout (see
+  three hours each, which the command's memory estimate lets run at most
+  two at a time after its timing sessions, about eight hours in all, so
+  no whole run has judged them (a `tool:` row for each). The other checks were run in three groups on this layout (see
   [top sign-off in groups](runs/top-signoff-6.rst)): slack, parasitics,
   corners and electrical pass; lock, size, design, structure, RTL, bench
   (32 of 32), coverage, mutants and goals pass; of the layout group,
