@@ -79,7 +79,8 @@ record was written:
 The gate-level runs fail as the listed fault of the command
 (``scp_top:gatesim``) describes, from the three random starts only. The
 macro, routing, power, IR drop, DRC, levels and record checks had not
-reported then, and the run ended with the working session.
+reported when the run was stopped by hand after 77 minutes, to give the
+machine to a clean-clone CI run.
 
 Not run on this layout: ``clocks``, ``sdc``, ``constrained`` and
 ``exceptions`` (the audit sessions), which stand in the pending list as a

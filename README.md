@@ -123,8 +123,8 @@ in `signoff/pending` with their figures):
   (32 of 32), coverage, mutants and goals pass; of the layout group,
   equivalence, placement, crossings, grid and LVS pass, the gate-level
   runs fail as their `tool:` row says, and the macro, routing, power, IR
-  drop, DRC, levels and record checks had not reported when the run ended
-  with the working session.
+  drop, DRC, levels and record checks had not reported when the run was
+  stopped by hand, to give the machine to a clean-clone CI run.
 - The top's `levels` check, which needs a passing whole run of the
   partition on the same GDS and RTL; the partition's run is OPEN on its
   mutant check.
