@@ -192,21 +192,36 @@ def room(pin):
     return min(listed + [BOUND - loss])
 
 
+# Cost a delay cell at 1.2 times its light-load delay
+# The factor stands for the load that the cell drives, in its setup cost
+# at the slow corner and in the hold that it must give at the fast one.
+DELAY_LOAD = 1.2
+
+
+def fitting(pin):
+    return [cell for cell in DELAY_CELLS if DELAY_LOAD * slow[cell] <= room(pin) - SETUP]
+
+
+def covers(cell, shortfall):
+    return fast[cell] >= DELAY_LOAD * shortfall
+
+
 def coverable(key, shortfall):
     """True where some pin of the hold path can take a delay cell for the shortfall."""
     pins = [pin for cell, pin in hold_path[key] if "/" in pin and "/CLK" not in pin]
-    cells = [cell for cell in DELAY_CELLS if fast[cell] >= 1.2 * shortfall]
-    return any(1.2 * slow[cell] <= room(pin) - SETUP for pin in pins for cell in cells)
+    return any(covers(cell, shortfall) for pin in pins for cell in fitting(pin))
 
 
 # Swap thresholds on paths short of setup
+# Cells of equal delay go in name order, since the order of a set of
+# names changes from one run of Python to the next, and so would the plan.
 # A cell gets a faster threshold where every hold path through it keeps
 # the hold target, or else where each hold path that would fall short can
 # take a delay cell on a pin with setup to spare, which the hold step then
 # places. The second case serves the plane slices' input controls, whose
 # setup and hold paths share their first cells.
 for key in sorted(setup_slack, key=setup_slack.get):
-    for cell in sorted(set(setup_path[key]), key=lambda cell: -setup_delay[cell].get(key, 0)):
+    for cell in sorted(set(setup_path[key]), key=lambda cell: (-setup_delay[cell].get(key, 0), cell)):
         if setup_slack[key] >= SETUP:
             break
         for new in faster(master[cell]):
@@ -225,7 +240,7 @@ short = [key for key, slack in setup_slack.items() if slack < SETUP]
 forced = set()
 if len(short) <= args.force_ends:
     for key in short:
-        for cell in set(setup_path[key]):
+        for cell in sorted(set(setup_path[key])):
             fastest = faster(master[cell])
             if fastest:
                 swap(cell, fastest[-1])
@@ -264,25 +279,26 @@ for key in sorted(hold_slack, key=hold_slack.get):
     if not candidates:
         continue
     pin = max(candidates, key=room)
-    fitting = [cell for cell in DELAY_CELLS if 1.2 * slow[cell] <= room(pin) - SETUP]
-    if not fitting:
+    fits = fitting(pin)
+    if not fits:
         continue
-    covering = [cell for cell in fitting if fast[cell] >= 1.2 * shortfall]
+    covering = [cell for cell in fits if covers(cell, shortfall)]
     if covering:
         delayed[pin] = min(covering, key=lambda cell: slow[cell])
     else:
-        delayed[pin] = max(fitting, key=lambda cell: fast[cell])
+        delayed[pin] = max(fits, key=lambda cell: fast[cell])
+    cost = DELAY_LOAD * slow[delayed[pin]]
     for other in pin_hold[pin]:
         hold_slack[other] += fast[delayed[pin]]
     for other in pin_setup[pin]:
-        setup_slack[other] -= 1.2 * slow[delayed[pin]]
+        setup_slack[other] -= cost
     for end in {end for view, end in pin_hold[pin]}:
-        unlisted_loss[end] += 1.2 * slow[delayed[pin]]
+        unlisted_loss[end] += cost
 
 # Swap thresholds on paths still short of hold
 for key in sorted(hold_slack, key=hold_slack.get):
     cells = {cell for cell, pin in hold_path[key] if cell}
-    for cell in sorted(cells - forced, key=lambda cell: -hold_delay[cell].get(key, 0)):
+    for cell in sorted(cells - forced, key=lambda cell: (-hold_delay[cell].get(key, 0), cell)):
         if hold_slack[key] >= HOLD:
             break
         for new in slower(master[cell]):
@@ -314,7 +330,7 @@ if args.resize_hold:
                 new = f"{SAME_WIDTH[match.group(1).split('_')[0]]}_ASAP7_75t_{flavour}"
                 gain = fast[new] - fast[master[cell]]
                 cost = 1.5 * (slow[new] - slow[master[cell]])
-                if gain >= 1.2 * shortfall and all(setup_slack[other] - cost >= SETUP for other in setup_delay[cell]):
+                if gain >= DELAY_LOAD * shortfall and all(setup_slack[other] - cost >= SETUP for other in setup_delay[cell]):
                     options.append((cost, cell, new, gain))
         if options:
             cost, cell, new, gain = min(options)
