@@ -142,7 +142,8 @@ in `signoff/pending` with their figures):
 - The routed partition holds 118 SLVT flip-flops and the top 15 (3 on the
   top's layout before), which the plan does not allow; the flow's setup
   repairs put them in, at the top on fabric input registers in the routed
-  ECO (see [SLVT flip-flops](runs/slvt-flops.rst)).
+  ECO. Barred from that ECO, they left the top about 1 ps short of hold at
+  FF in a trial (see [SLVT flip-flops](runs/slvt-flops.rst)).
 - The partition's mutant check cannot run: the sign-off command's mutant
   flow simulates a netlist that it misreads (a `tool:` row).
 - Two survivors of the top's mutant draw: a macro's write clock inverted
