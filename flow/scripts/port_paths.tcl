@@ -6,41 +6,22 @@
 foreach lib $::env(BALANCE_LIBS) {
     read_liberty $lib
 }
-read_db $::env(BALANCE_DB)
+if {[info exists ::env(BALANCE_DEF)]} {
+    foreach lef $::env(BALANCE_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(BALANCE_DEF)
+} else {
+    read_db $::env(BALANCE_DB)
+}
 read_spef $::env(BALANCE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(BALANCE_SDC)
 
-# List every fabric port path under the bound
-# One line an endpoint: the endpoint, its slack and each cell on the worst
-# path with its master, its delay (ps) and the input pin that the path
-# takes.
-set out [open $::env(BALANCE_OUT) w]
-set inputs [get_ports $::env(BALANCE_PORTS)]
-set ends [find_timing_paths -from $inputs -path_delay $::env(BALANCE_DELAY) -slack_max $::env(BALANCE_BOUND) \
-    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-if {[info exists ::env(BALANCE_OUTPUTS)]} {
-    set outputs [get_ports $::env(BALANCE_OUTPUTS)]
-    lappend ends {*}[find_timing_paths -to $outputs -path_delay $::env(BALANCE_DELAY) -slack_max $::env(BALANCE_BOUND) \
-        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-}
-# Add the worst register paths under their own bound
-# Status copies between plane slices cross the die on the trunk's taps, so
-# the sign-off extraction moves their setup as it moves the fabric ports'.
-if {[info exists ::env(BALANCE_CORE_BOUND)]} {
-    set listed {}
-    foreach end $ends {
-        dict set listed [get_full_name [get_property $end endpoint]] 1
-    }
-    foreach end [find_timing_paths -path_delay $::env(BALANCE_DELAY) -slack_max $::env(BALANCE_CORE_BOUND) \
-        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        if {![dict exists $listed [get_full_name [get_property $end endpoint]]]} {
-            lappend ends $end
-        }
-    }
-}
-
-foreach end $ends {
+# Describe a path end in one line
+# The endpoint, its slack and each cell on the path with its master, its
+# delay (ps) and the input pin that the path takes.
+proc path_line {end} {
     set line "[get_full_name [get_property $end endpoint]] [format %.2f [get_property $end slack]]"
     set previous ""
     set previous_pin ""
@@ -55,10 +36,47 @@ foreach end $ends {
         set previous $arrival
         set previous_pin $pin
     }
+    return $line
+}
+
+# List every fabric port path under the bound
+# Each search's path ends are written out before the next search, which
+# frees them in the sign-off timer.
+set lines {}
+set listed {}
+set inputs [get_ports $::env(BALANCE_PORTS)]
+foreach end [find_timing_paths -from $inputs -path_delay $::env(BALANCE_DELAY) -slack_max $::env(BALANCE_BOUND) \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend lines [path_line $end]
+    dict set listed [get_full_name [get_property $end endpoint]] 1
+}
+if {[info exists ::env(BALANCE_OUTPUTS)]} {
+    set outputs [get_ports $::env(BALANCE_OUTPUTS)]
+    foreach end [find_timing_paths -to $outputs -path_delay $::env(BALANCE_DELAY) -slack_max $::env(BALANCE_BOUND) \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend lines [path_line $end]
+        dict set listed [get_full_name [get_property $end endpoint]] 1
+    }
+}
+
+# Add the worst register paths under their own bound
+# Status copies between plane slices cross the die on the trunk's taps, so
+# the sign-off extraction moves their setup as it moves the fabric ports'.
+if {[info exists ::env(BALANCE_CORE_BOUND)]} {
+    foreach end [find_timing_paths -path_delay $::env(BALANCE_DELAY) -slack_max $::env(BALANCE_CORE_BOUND) \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {![dict exists $listed [get_full_name [get_property $end endpoint]]]} {
+            lappend lines [path_line $end]
+        }
+    }
+}
+
+set out [open $::env(BALANCE_OUT) w]
+foreach line $lines {
     puts $out $line
 }
 close $out
-puts "port_paths: [llength $ends] endpoints under $::env(BALANCE_BOUND) ps, [file tail $::env(BALANCE_OUT)]"
+puts "port_paths: [llength $lines] endpoints under $::env(BALANCE_BOUND) ps, [file tail $::env(BALANCE_OUT)]"
 
 # List the worst slack through each pin asked for
 if {[info exists ::env(BALANCE_PINS)]} {
