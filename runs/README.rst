@@ -209,16 +209,6 @@ commit of its inputs.
      - 0
      -
      - 190,566
-   * - `SLVT flip-flops, second trial <slvt-flops.rst>`_
-     - top
-     - detailed route, trial build; 0 SLVT flip-flops against 15 on 47bebff, balance hold about 1 ps short at FF as sign-off would read it
-     - +18.4
-     - 0
-     - +12.9 (FF, flow extraction); +0.36 (FF, rules extraction)
-     - 0
-     - 0
-     - 248,602
-     - 195,512
    * - `Partition sign-off, fourth whole run <port-signoff-4.rst>`_
      - partition
      - whole sign-off run on the layout of 9974491: SIGNOFF OPEN (mutants, a listed tool fault)
@@ -399,3 +389,23 @@ commit of its inputs.
      - 0
      - 248,589.9
      - 195,306
+   * - `SLVT flip-flops, second trial <slvt-flops.rst>`_
+     - top
+     - detailed route, trial build; 0 SLVT flip-flops against 15 on 47bebff, balance hold about 1 ps short at FF as sign-off would read it
+     - +18.4
+     - 0
+     - +12.9 (FF, flow extraction); +0.36 (FF, rules extraction)
+     - 0
+     - 0
+     - 248,602
+     - 195,512
+   * - `Fabric port balance against the sign-off timer <top-balance-timer.rst>`_
+     - top
+     - timing sessions on the layout of 47bebff, and a trial stopped in its first balance round; the 1.4 ps hold difference is the port budget's reference register, not the extraction
+     -
+     -
+     - +1.58 (FF, OpenROAD) against +3.02 (FF, the flow's timer)
+     -
+     -
+     -
+     -

@@ -95,7 +95,8 @@ so round 8 was kept:
      - about -1.0 (not run)
 
 Sign-off read the plane 0 inputs' hold 1.4 ps worse than the balance's
-rules extraction on both layouts that were measured (see `Fabric port
-balance <top-balance.rst>`_), so the trial would miss the sign-off hold
-check by about 1 ps. Its sign-off was not run, and the trial is not in the
+rules view on both layouts that were measured (see `Fabric port balance
+<top-balance.rst>`_ and, for the cause, `Fabric port balance against the
+sign-off timer <top-balance-timer.rst>`_), so the trial would miss the
+sign-off hold check by about 1 ps. Its sign-off was not run, and the trial is not in the
 flow. The 15 SLVT flip-flops stay listed.

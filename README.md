@@ -167,7 +167,14 @@ in `signoff/pending` with their figures):
   reset" in the runs that do not avoid it; the comment on the control
   unit's map hold settle says that the settle cycle lets a chunk taken
   just before the hold be counted, while the staged flag already shows
-  that chunk in the first cycle of the hold (the frozen RTL keeps it).
+  that chunk in the first cycle of the hold (the frozen RTL keeps it);
+  the routing stage scores the fabric port balance's rounds with the hold
+  views of the kit's rules 1.5 ps short, because the flow's timer counts
+  the port budgets from another reference register than sign-off's
+  OpenROAD session does (1.51 ps apart at FF on this layout; see
+  [balance against the sign-off timer](runs/top-balance-timer.rst)), and
+  the balance's framer trim and the routed ECO's setup trim take hold
+  buffers off by rules of their own.
 
 ## Building
 
