@@ -67,6 +67,14 @@ in a build folder of its own, with no score bias. Two faults stopped it:
   in OpenROAD, some four hours a round against minutes in the flow's
   timer. The trial was stopped in its first round.
 
-The bias stays, as the listed stand-in for this difference. Taking the
-sign-off timer's reference register into the flow's views, or the slack
-through each pin from one timing update in OpenROAD, would remove it.
+A sample of 200 of those candidate pins, timed afterwards in OpenROAD on
+the same layout at SS in 200g, gave the same setup slack through each of
+the first 50 pins from the pin's own slack (``get_property PIN
+slack_max``, one timing update, 32 ms a pin with the update) as from a
+search through it (347 ms a pin). The flow's timer read the same 50 paths
+3.70 to 3.78 ps better than OpenROAD did, so the setup views also differ
+by the reference register.
+
+The bias stays, as the listed stand-in for this difference, until the
+rules views and their pin listing run in OpenROAD, the listing from each
+pin's own slack, and a new top layout is built and signed off with them.
