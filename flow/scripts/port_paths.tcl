@@ -6,14 +6,7 @@
 foreach lib $::env(BALANCE_LIBS) {
     read_liberty $lib
 }
-if {[info exists ::env(BALANCE_DEF)]} {
-    foreach lef $::env(BALANCE_LEFS) {
-        read_lef $lef
-    }
-    read_def $::env(BALANCE_DEF)
-} else {
-    read_db $::env(BALANCE_DB)
-}
+read_db $::env(BALANCE_DB)
 read_spef $::env(BALANCE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(BALANCE_SDC)
