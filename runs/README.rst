@@ -381,7 +381,7 @@ commit of its inputs.
      - 195,306
    * - `Top sign-off in groups <top-signoff-6.rst>`_
      - top
-     - layout of 47bebff; timing, design, bench, RTL, coverage, mutant, equivalence, placement, crossing, grid and LVS checks pass; gate-level runs fail (listed); macros, routing, power, IR, DRC not reported; audits not run
+     - layout of 47bebff; timing, design, bench, RTL, coverage, mutant, equivalence, placement, crossing, grid, LVS, macro, routing, power, IR drop (1.40%), DRC and record checks pass; gate-level runs fail (listed); levels open; audits not run
      - +0.6
      - 0
      - +1.6 (FF)

@@ -78,9 +78,52 @@ record was written:
 
 The gate-level runs fail as the listed fault of the command
 (``scp_top:gatesim``) describes, from the three random starts only. The
-macro, routing, power, IR drop, DRC, levels and record checks had not
-reported when the run was stopped by hand after 77 minutes, to give the
-machine to a clean-clone CI run.
+run was stopped by hand after 77 minutes, to give the machine to a
+clean-clone CI run, and the rest of the group was run on the same layout
+in a later session
+(``--only macros,routing,antenna,power,ir,drc,levels,record,rebuilt,frozen,faults -j 10``):
+
+.. code-block:: text
+
+   PASS  macros       11 of 11 items passed, 1025 s
+   PASS  routing      5 of 5 items passed, 3942 s
+   PASS  power        20 of 20 items passed, 4250 s
+   PASS  ir           2 of 2 items passed, 6181 s
+   PASS  drc          3 of 3 items passed, 6548 s
+           note: the deck ran on 820 of the die's 4096 windows; --seed draws others
+           note: 686041 markers lie in 15 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed, 0 s
+   FAIL  record       2 of 3 items passed, 0 s
+           fail power_mw: 748.2, recorded as 1244.1 (within 24.9)
+
+The routing check found 0 opens, 0 shorts and 0 rule violations on
+213,132 signal nets (2,309,678 um of wire), and DRC 0 violations beyond
+the stock blocks' rules. The power of 748.2 mW, and the IR drop of 1.02%
+(VDD) and 0.94% (VSS) computed from it, left the partitions out: the
+command takes a hardened block's power from an earlier run of its own
+whose inputs hold the block's GDS, and this build folder held none, so
+each partition counted as 0 mW with only a note. The recorded 1,244 mW
+holds them at their own run's power. The partition's power and LVS
+checks were therefore run into the build folder
+(``signoff run signoff/scp_port.toml --only power,lvs``: both pass,
+62.489 mW), and the top's power, IR drop and record checks again:
+
+.. code-block:: text
+
+   PASS  power        20 of 20 items passed, 4304 s
+           note: each scp_port counts with the 62.49 mW of its own run
+           note: the power of fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed, 6595 s
+   PASS  record       2 of 2 items passed, 0 s
+   figures: power_mw=1248.1
+
+The worst static drop is 1.37% on VDD (9.62 mV, inside ``u_port4``'s
+outline) and 1.40% on VSS (9.8 mV, inside ``u_port1``'s), against the
+top's 2.0% share of the limit; these are estimates, since the macros'
+power rests on their typical-only view and the 1.5 mW a macro that the
+specification gives. The record check now passes (1,248.1 mW against the
+recorded 1,244.1 mW), and ``levels`` stays open as ``scp_top:levels``
+says.
 
 Not run on this layout: ``clocks``, ``sdc``, ``constrained`` and
 ``exceptions`` (the audit sessions), which stand in the pending list as a

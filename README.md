@@ -49,7 +49,7 @@ and the pictures come from these two layouts.
 | SLVT share | 25% of cells a level | 14.2% partition, 18.2% top (routed, clock network included); 118 SLVT flip-flops in the partition and 15 at the top (missed, listed; the top had 3 on its layout before) | `make check-slvt` |
 | scan chains | full scan, every chain shifts | every flip-flop on a chain; 4 partition chains, 16 top chains: all shift a pattern through | `make check-scan-port check-scan-top` |
 | clock domain crossings | Gray pointers within the shorter period | every crossing bounded by its capture period, the pointers on core_clk by 740.7 ps, at both levels | `make check-crossing-bounds` |
-| static IR drop | 1.0% partition, 2.0% top | partition: 0.75% on the worst rail (VDD), sign-off; top: not reported on this layout (0.92% on the layout of commit bed73ab) | [partition sign-off, fifth run](runs/port-signoff-5.rst), [top sign-off, fifth run](runs/top-signoff-5.rst) |
+| static IR drop | 1.0% partition, 2.0% top | partition: 0.75% on the worst rail (VDD); top: 1.40% on the worst rail (VSS), 1.37% on VDD, with the partitions at their own run's 62.5 mW and 1,248 mW in all (sign-off IR check, estimates) | [partition sign-off, fifth run](runs/port-signoff-5.rst), [top sign-off in groups](runs/top-signoff-6.rst) |
 | equivalence of the routed netlists | proved | both levels proved equal to their RTL | `make scp_port-equivalence-routed scp_top-equivalence-routed` |
 
 Figures that rest on the SRAM macros' typical-only timing view are
@@ -117,14 +117,18 @@ in `signoff/pending` with their figures):
   clock, constraint and exception checks read audit sessions of about
   three hours each, which the command's memory estimate lets run at most
   two at a time after its timing sessions, about eight hours in all, so
-  no whole run has judged them (a `tool:` row for each). The other checks were run in three groups on this layout (see
+  no whole run has judged them (a `tool:` row for each). Every other
+  check was run in groups on this layout (see
   [top sign-off in groups](runs/top-signoff-6.rst)): slack, parasitics,
   corners and electrical pass; lock, size, design, structure, RTL, bench
-  (32 of 32), coverage, mutants and goals pass; of the layout group,
-  equivalence, placement, crossings, grid and LVS pass, the gate-level
-  runs fail as their `tool:` row says, and the macro, routing, power, IR
-  drop, DRC, levels and record checks had not reported when the run was
-  stopped by hand, to give the machine to a clean-clone CI run.
+  (32 of 32), coverage, mutants and goals pass; equivalence, placement,
+  crossings, grid, LVS, macros, routing, power, IR drop, DRC and record
+  pass; the gate-level runs fail as their `tool:` row says, and `levels`
+  is open on the partition's run. The top's power and IR drop count each
+  partition at its own run's power only where an earlier run of the
+  partition that read its GDS lies in the same build folder; without one
+  they count the partitions as 0 mW with only a note (748 mW and 1.02%
+  in a first run on this layout).
 - The top's `levels` check, which needs a passing whole run of the
   partition on the same GDS and RTL; the partition's run is OPEN on its
   mutant check.
