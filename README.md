@@ -124,11 +124,7 @@ in `signoff/pending` with their figures):
   (32 of 32), coverage, mutants and goals pass; equivalence, placement,
   crossings, grid, LVS, macros, routing, power, IR drop, DRC and record
   pass; the gate-level runs fail as their `tool:` row says, and `levels`
-  is open on the partition's run. The top's power and IR drop count each
-  partition at its own run's power only where an earlier run of the
-  partition that read its GDS lies in the same build folder; without one
-  they count the partitions as 0 mW with only a note (748 mW and 1.02%
-  in a first run on this layout).
+  is open on the partition's run.
 - The top's `levels` check, which needs a passing whole run of the
   partition on the same GDS and RTL; the partition's run is OPEN on its
   mutant check.
