@@ -442,12 +442,22 @@ from ``fab<k>_in`` to ``fr<p>_out`` is promised.
 Throughput
 ~~~~~~~~~~
 
-A port carries one chunk a line cycle each way, sustained. With chunks of
+A port carries one chunk a line cycle each way, sustained, when the fabric
+interleaves the two ports of a plane as described below. With chunks of
 32 bytes that is 217.6 Gb/s at 200G and 108.8 Gb/s at 100G, where a
 partition built with ``LANES`` of 1 carries the same. At 200G a port
 therefore carries the 211 Gb/s needed with any mix in which a tributary's
 chunks average at least 31.03 bytes. The cell streams carry one cell every
 two core cycles (345.6 Gb/s) on ``cell_out`` and ``cell_in``.
+
+While both ports of a plane have cells waiting, the fabric must send at
+most three cells in a row to one port on ``fab<k>_in``. A longer run for one
+port fills that port's queue and then holds ``fab<k>_in`` at that port's
+rate while the other port's queue empties. With every port at 200G and every
+destination offered 217.6 Gb/s, runs of one to three cells kept every port
+at 216.44 Gb/s or more each way, and runs of one to eight cells left the
+slowest port at 187 to 208 Gb/s of egress in 32 of 40 seeds (run record
+Fabric port order, 15 us after 3 us of load).
 
 Clocks and resets
 -----------------

@@ -109,7 +109,10 @@ registers and its 32-byte chunks hold that margin whatever the run lengths
 (review items R3 and the 31-byte chunk case). A cell opens only with 64
 bytes or four runs staged for its destination, or after 256 core cycles,
 so cells are full under load (R1). Each plane slice keeps three cells a
-port, so a burst for one port does not stall the other (R2).
+port. A run of cells for one port beyond what its queue takes holds
+``fab<k>_in`` and so the other port's cells, which is why the fabric must
+send at most three cells in a row to one port of a plane while both have
+cells waiting (R2, and the Throughput section of the Interface document).
 
 Latency
 ~~~~~~~

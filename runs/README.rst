@@ -409,3 +409,13 @@ commit of its inputs.
      -
      -
      -
+   * - `Fabric port order <fabric-order.rst>`_
+     - top
+     - simulation of a trial copy of the top bench, 15 us windows; runs of one to three cells to one port keep every port at 216.44 Gb/s or more in 120 seeds, runs of one to eight fall to 187.4 Gb/s in 32 of 40
+     -
+     -
+     -
+     -
+     -
+     -
+     -

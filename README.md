@@ -36,7 +36,7 @@ and the pictures come from these two layouts.
 | core clock setup, top | as above | +0.6 ps in every mode (sign-off slack check; the flow's own report reads +18.5 ps) | [top: core reset bound and port balance](runs/top-balance.rst) |
 | hold | 10 ps uncertainty, SS and FF | partition: +5.0 ps at FF (sign-off); top: +1.6 ps at FF (sign-off) | [partition sign-off, fifth run](runs/port-signoff-5.rst), [top: core reset bound and port balance](runs/top-balance.rst) |
 | flat timing across the hierarchy | setup and hold met in every mode at SS and FF | missed (listed): at SS line_a_clk -37.5 to -39.2 ps (the framer's fr*_out_ready into the partitions' fr_out registers; -52.7 ps before); asynchronous met (+53.0 ps), shift path delay met (+177.4 ps), core_clk setup met (+13.5 ps); hold met at FF (+6.0 ps, shift +5.9 ps) | `make check-flat-timing` |
-| throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.49 Gb/s lowest port (top bench, 32 of 32 runs pass) | bench check, `test=workload`; the top's at commit 47bebff |
+| throughput per port | 211 Gb/s each way | 217.7 Gb/s (partition bench), 216.49 Gb/s lowest port (top bench, fabric model in random port order with runs of one to eight cells to one port, 3 us window, seed 1; 32 of 32 runs pass); needs a fabric that sends at most three cells in a row to one port of a plane (216.44 Gb/s or more over 15 us, [fabric port order](runs/fabric-order.rst)) | bench check, `test=workload`; the top's at commit 47bebff |
 | line_clk phase at a mux switch | 588 ps or more | 588 ps shortest | top bench `test=mux`, `tests/mux` |
 | partition cells | about 32,000 | 87,324 synthesized, 100,683 routed | `make scp_port-routed-report` |
 | top cells | about 35,000 | 195,306 routed (80,480 without buffers and ties) | `make scp_top-routed-report` |
@@ -160,10 +160,12 @@ in `signoff/pending` with their figures):
   handshake output high in the first cycle after a reset and the
   Interface document has it rise on the edge after the domain leaves
   reset; no make target runs them.
-- Weaknesses found and not yet mended: the top workload meets 211 Gb/s
-  with the random draw of its listed seed, but another draw at seed 1 gave
-  port 1 191.9 Gb/s of egress; the partition bench's core reset can fall
-  on a core edge, which gives a false "cfg_ready is not low during core
+- Weaknesses found and not yet mended: the top workload's fabric model
+  sends runs of up to eight cells to one port, beyond the three that the
+  Interface document allows, and over 15 us that leaves a port at 187 to
+  208 Gb/s of egress in 32 of 40 seeds; its 3 us window passes because the
+  shortfall builds up slowly (another draw at seed 1 gave port 1
+  191.9 Gb/s); the partition bench's core reset can fall on a core edge, which gives a false "cfg_ready is not low during core
   reset" in the runs that do not avoid it; the comment on the control
   unit's map hold settle says that the settle cycle lets a chunk taken
   just before the hold be counted, while the staged flag already shows
