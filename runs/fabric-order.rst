@@ -31,7 +31,7 @@ cycle (217.6 Gb/s a destination), and ``fr<p>_out_ready`` is always high.
 Each run went through the simulator, one thread, ten seeds a setting
 (thirty for runs of one to three without latency):
 
-.. code-block:: none
+.. code-block:: text
 
    tools/simulate TRIAL.f scp_top_tb SEED +test=workload +seed=SEED \
      +period_ns=0.7407 +fabric_run=N +warm_ns=3000 +window_ns=15000 ...
@@ -107,7 +107,7 @@ In all 37 failing runs ingress stays at 216.58 to 217.70 Gb/s on every
 port and only egress falls, for example at runs of one to eight, four
 tributaries a destination, latency, seed 3:
 
-.. code-block:: none
+.. code-block:: text
 
    port 0  rate 200G  in  216.59 Gb/s  out  207.31 Gb/s  0 of 14453 egress chunks short
    port 1  rate 200G  in  216.95 Gb/s  out  196.10 Gb/s  0 of 13830 egress chunks short
