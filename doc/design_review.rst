@@ -32,15 +32,15 @@ First review
      - One input register per plane: two cells in a row for one port block
        the other port (about 141 Gb/s).
      - high
-     - A queue of three cells for each port in the plane slice, and a
-       condition on the fabric: at most three cells in a row to one port
-       while both ports have cells waiting.
-     - Top bench ``test=workload``, fabric model in random port order with
-       runs of one to eight cells to one port: passing over its 3 us window
-       (216.5 Gb/s). Over 15 us after 3 us of load the same order fails in
-       32 of 40 seeds (lowest port 187.4 Gb/s), and runs of one to three
-       cells pass in 120 of 120 (216.44 Gb/s or more), run record Fabric
-       port order.
+     - A queue of three cells for each port in the plane slice. The fabric
+       must send at most three cells in a row to one port while both ports
+       have cells waiting.
+     - Top bench ``test=workload`` with the fabric model in random port
+       order and runs of one to eight cells to one port passes over its
+       3 us window (216.5 Gb/s). Over 15 us after 3 us of load the same
+       order fails in 32 of 40 seeds (lowest port 187.4 Gb/s), and runs of
+       one to three cells pass in 120 of 120 (216.44 Gb/s or more), as the
+       run record Fabric port order gives.
    * - R3
      - 8-byte and 32-byte chunks mixed into one 200G port give 16-byte
        chunks on ``fr_out`` and 183 Gb/s.
