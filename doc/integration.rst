@@ -44,7 +44,7 @@ Each plane's streams are registered at both ends inside the block, with
 logic in each direction. A plane carries ports 2k and 2k+1 only, and
 configuration cells for them. The fabric must interleave a plane's two
 ports on ``fab<k>_in`` as the Throughput section of the Interface document
-sets out, or the port that waits falls below 211 Gb/s.
+sets out, or a port can fall below 211 Gb/s.
 
 Bring-up
 --------

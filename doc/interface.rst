@@ -452,7 +452,7 @@ two core cycles (345.6 Gb/s) on ``cell_out`` and ``cell_in``.
 
 While both ports of a plane have cells waiting, the fabric must send at
 most three cells in a row to one port on ``fab<k>_in``. A longer run for one
-port fills that port's queue and then holds ``fab<k>_in`` at that port's
+port can fill that port's queue and then hold ``fab<k>_in`` at that port's
 rate while the other port's queue empties. With every port at 200G and every
 destination offered 217.6 Gb/s, runs of one to three cells kept every port
 at 216.44 Gb/s or more each way, and runs of one to eight cells left the
