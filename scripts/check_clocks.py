@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--partitions", type=int, default=8)
     parser.add_argument("--core-insertion-ps", type=float, default=650.0)
     parser.add_argument("--core-skew-ps", type=float, default=120.0)
+    parser.add_argument("--partition-insertion-ps", type=float, default=230.0)
     parser.add_argument("--line-insertion-ps", type=float, default=400.0)
     parser.add_argument("--line-skew-ps", type=float, default=60.0)
     arguments = parser.parse_args()
@@ -120,12 +121,32 @@ def main():
                 note(f"  insertion {insertion:.1f} against {arguments.core_insertion_ps:.0f}: {verdicts[0]}; "
                      f"skew {skew:.1f} against {arguments.core_skew_ps:.0f}: {verdicts[1]}")
 
-            # Measure each partition's line_clk from its line clock pin
-            note(f"line_clk at {name}, mode {mode}, on {side}, from the partition's {side} pin")
-            note(f"  {'partition':10} {'sinks':>6} {'pin':>7} {'earliest':>9} {'latest':>9} {'insertion':>10} {'skew':>7}")
             levels = sorted({s.level for s in sinks if s.level != "top" and s.clock == "core_clk"})
             if len(levels) != arguments.partitions:
                 faults.append(f"{len(levels)} partitions in {path}, not {arguments.partitions}")
+
+            # Measure each partition's core_clk tree from its core_clk pin
+            note(f"core_clk at {name}, mode {mode}, from the partition's core_clk pin")
+            note(f"  {'partition':10} {'sinks':>6} {'pin':>7} {'latest':>9} {'insertion':>10}")
+            for level in levels:
+                pins = [s for s in sinks if s.level == level and s.clock == "core_clk" and s.kind == "pin"]
+                registers = [s for s in core if s.level == level]
+                if len(pins) != 1 or not registers:
+                    faults.append(f"{level}: {len(pins)} core_clk pins and {len(registers)} core_clk registers in {path}")
+                    note(f"  {level:10} FAIL, {len(pins)} pins and {len(registers)} registers")
+                    continue
+                high = max(s.late_ps for s in registers)
+                insertion = high - pins[0].late_ps
+                verdict = ""
+                if judged:
+                    verdict = "  " + judge(insertion, arguments.partition_insertion_ps,
+                                           f"{level} core_clk insertion at {name} in {mode}", "partition_core_insertion")
+                note(f"  {level:10} {len(registers):6d} {pins[0].late_ps:7.1f} {high:9.1f} {insertion:10.1f}{verdict}")
+            note(f"  limit: insertion {arguments.partition_insertion_ps:.0f}")
+
+            # Measure each partition's line_clk from its line clock pin
+            note(f"line_clk at {name}, mode {mode}, on {side}, from the partition's {side} pin")
+            note(f"  {'partition':10} {'sinks':>6} {'pin':>7} {'earliest':>9} {'latest':>9} {'insertion':>10} {'skew':>7}")
             for level in levels:
                 own = [s for s in sinks if s.level == level and s.clock.startswith(side + "_")]
                 pins = [s for s in own if s.kind == "pin"]

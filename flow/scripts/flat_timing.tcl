@@ -248,9 +248,9 @@ foreach pin $pins {
     dict set written $name 1
 }
 
-# Write the arrival at each partition's line clock pins
+# Write the arrival at each partition's clock pins
 foreach instance $instances {
-    foreach port {line_a_clk line_b_clk} {
+    foreach port {core_clk line_a_clk line_b_clk} {
         set pin [get_pins $instance/$port]
         set clocks [get_property $pin clocks]
         if {![llength $clocks]} continue

@@ -44,7 +44,7 @@ and the pictures come from these two layouts.
 | partition starting utilization | 60% | 59.9% (147.096 x 170.1 um, fixed at RTL freeze) | `make scp_port-floorplan` |
 | channels between partitions | 12 um or less | 11.88 um | [top route](runs/top-route.rst) |
 | core clock insertion, skew, flat | 650 ps, 120 ps | 628.4 ps, skew 63.8 ps, flat at SS | `make check-clocks` |
-| core clock insertion in a partition | 230 ps at SS (the partition's share) | 252.7 ps, spread 61.7 ps (missed, listed) | `make scp_port-routed-report` |
+| core clock insertion in a partition | 230 ps at SS (the partition's share) | missed (listed): 249.1 to 250.1 ps flat from each partition's core_clk pin; 252.7 ps, spread 61.7 ps, in the partition alone | `make check-clocks`; `make scp_port-routed-report` |
 | line clock insertion, skew | 400 ps, 60 ps | 231.5 ps, skew 15.2 ps, flat at SS in both mux positions | `make check-clocks` |
 | SLVT share | 25% of cells a level | 14.2% partition, 18.2% top (routed, clock network included); 118 SLVT flip-flops in the partition and 15 at the top (missed, listed; the top had 3 on its layout before) | `make check-slvt` |
 | scan chains | full scan, every chain shifts | every flip-flop on a chain; 4 partition chains, 16 top chains: all shift a pattern through | `make check-scan-port check-scan-top` |
@@ -136,7 +136,7 @@ in `signoff/pending` with their figures):
   table): the top times the framer from the line clock at the die pin and
   needs a chain of hold buffers there for its own hold check, while flat
   timing counts the budget from the partition registers' mean arrival.
-- The partition's core_clk insertion (252.7 ps against its 230 ps share;
+- The partition's core_clk insertion (250.1 ps flat against its 230 ps share;
   the flat insertion meets 650 ps with it; see
   [partition clock insertion](runs/port-clock-reset.rst)).
 - The routed partition holds 118 SLVT flip-flops and the top 15 (3 on the
