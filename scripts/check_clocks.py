@@ -61,6 +61,14 @@ def main():
         print(text)
         lines.append(text)
 
+    def tree(level, clock, pins, registers, path):
+        if len(pins) != 1 or not registers:
+            faults.append(f"{level}: {len(pins)} {clock} pins and {len(registers)} registers in {path}")
+            note(f"  {level:10} FAIL, {len(pins)} pins and {len(registers)} registers")
+            return None
+        late = [s.late_ps for s in registers]
+        return pins[0].late_ps, min(late), max(late)
+
     def judge(value, limit, what, key):
         if value <= limit:
             return "ok"
@@ -131,17 +139,16 @@ def main():
             for level in levels:
                 pins = [s for s in sinks if s.level == level and s.clock == "core_clk" and s.kind == "pin"]
                 registers = [s for s in core if s.level == level]
-                if len(pins) != 1 or not registers:
-                    faults.append(f"{level}: {len(pins)} core_clk pins and {len(registers)} core_clk registers in {path}")
-                    note(f"  {level:10} FAIL, {len(pins)} pins and {len(registers)} registers")
+                arrivals = tree(level, "core_clk", pins, registers, path)
+                if arrivals is None:
                     continue
-                high = max(s.late_ps for s in registers)
-                insertion = high - pins[0].late_ps
+                pin, _, high = arrivals
+                insertion = high - pin
                 verdict = ""
                 if judged:
                     verdict = "  " + judge(insertion, arguments.partition_insertion_ps,
                                            f"{level} core_clk insertion at {name} in {mode}", "partition_core_insertion")
-                note(f"  {level:10} {len(registers):6d} {pins[0].late_ps:7.1f} {high:9.1f} {insertion:10.1f}{verdict}")
+                note(f"  {level:10} {len(registers):6d} {pin:7.1f} {high:9.1f} {insertion:10.1f}{verdict}")
             note(f"  limit: insertion {arguments.partition_insertion_ps:.0f}")
 
             # Measure each partition's line_clk from its line clock pin
@@ -151,13 +158,11 @@ def main():
                 own = [s for s in sinks if s.level == level and s.clock.startswith(side + "_")]
                 pins = [s for s in own if s.kind == "pin"]
                 registers = [s for s in own if s.kind == "register"]
-                if len(pins) != 1 or not registers:
-                    faults.append(f"{level}: {len(pins)} {side} pins and {len(registers)} line_clk registers in {path}")
-                    note(f"  {level:10} FAIL, {len(pins)} pins and {len(registers)} registers")
+                arrivals = tree(level, side, pins, registers, path)
+                if arrivals is None:
                     continue
-                low = min(s.late_ps for s in registers)
-                high = max(s.late_ps for s in registers)
-                insertion = high - pins[0].late_ps
+                pin, low, high = arrivals
+                insertion = high - pin
                 skew = high - low
                 verdict = ""
                 if judged:
@@ -165,7 +170,7 @@ def main():
                                                      f"clocks_{level}_line_insertion_{mode}"),
                                                judge(skew, arguments.line_skew_ps, f"{level} line_clk skew at {name} in {mode}",
                                                      f"clocks_{level}_line_skew_{mode}")))
-                note(f"  {level:10} {len(registers):6d} {pins[0].late_ps:7.1f} {low:9.1f} {high:9.1f} {insertion:10.1f} {skew:7.1f}{verdict}")
+                note(f"  {level:10} {len(registers):6d} {pin:7.1f} {low:9.1f} {high:9.1f} {insertion:10.1f} {skew:7.1f}{verdict}")
             note(f"  limits: insertion {arguments.line_insertion_ps:.0f}, skew {arguments.line_skew_ps:.0f}")
 
             # Show the fabric registers about their mean

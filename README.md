@@ -165,8 +165,9 @@ in `signoff/pending` with their figures):
   Interface document allows, and over 15 us that leaves a port at 187 to
   208 Gb/s of egress in 32 of 40 seeds; its 3 us window passes because the
   shortfall builds up slowly (another draw at seed 1 gave port 1
-  191.9 Gb/s); the partition bench's core reset can fall on a core edge, which gives a false "cfg_ready is not low during core
-  reset" in the runs that do not avoid it; the comment on the control
+  191.9 Gb/s); the partition bench's core reset can fall on a core edge,
+  which gives a false "cfg_ready is not low during core reset" in the runs
+  that do not avoid it; the comment on the control
   unit's map hold settle says that the settle cycle lets a chunk taken
   just before the hold be counted, while the staged flag already shows
   that chunk in the first cycle of the hold (the frozen RTL keeps it);
