@@ -203,10 +203,11 @@ the check names each of its misses, each stands in `signoff/pending` under
 its own key (a `*` may stand for a port), no worse than the row's figure,
 and the check reports no fault (`scripts/listed_misses.py`). The bench runs
 and the early sign-off runs go beside the layout flow, which runs one make
-step at a time. `.ci/run` from a clean clone of commit 9634d7a, with an
-empty HOME, ended with 29 steps passed, none failed and two listed misses
-(flat timing and SLVT) in 4,181 s, against the 30 minutes aimed at; its
-routed top DEF equals the recorded layout's byte for byte. `.ci/run` installs what these use and runs it. A
+step at a time. `.ci/run` from a clean clone of commit 4303347, with an
+empty HOME and an empty build folder, ended with 28 steps passed, none
+failed and three listed misses (flat timing, the partitions' clock
+insertion and SLVT) in 3,974 s, against the 30 minutes aimed at; both
+routed DEFs equal the recorded layouts' byte for byte. `.ci/run` installs what these use and runs it. A
 stage reruns when the content of its inputs changes, not their dates.
 
 ## Layout of the repository
